@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+"""Run the Murphi models under rumur, in the design configuration and with each rule switched off."""
+
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent
+LINK = ROOT / "murphi" / "link_protocol.m"
+REMAP = ROOT / "murphi" / "id_remap.m"
+
+# name, model, constant overrides, expected result ("pass" or a message the verifier must print)
+RUNS = [
+    ("link_oneway", LINK, {"NMSG0": 2, "NMSG1": 0, "RESETS": 1}, "pass"),
+    ("link_twoway", LINK, {"NMSG0": 1, "NMSG1": 1, "RESETS": 0}, "pass"),
+    ("link_resets", LINK, {"NMSG0": 1, "NMSG1": 0, "RESETS": 3}, "pass"),
+    ("remap_depth3", REMAP, {"DEPTH": 3}, "pass"),
+    ("remap_depth2", REMAP, {"DEPTH": 2}, "pass"),
+    # each rule of the design removed once, so that every check is seen to fail
+    ("link_no_down_hold", LINK, {"NMSG0": 2, "NMSG1": 0, "RESETS": 1, "TIMED_FLUSH": "false"},
+     "ACK beyond the flits sent"),
+    ("link_no_idle_ctrl", LINK, {"NMSG0": 2, "NMSG1": 0, "RESETS": 0, "IDLE_CTRL": "false"},
+     'liveness property "session completes" violated'),
+    ("remap_old_excl_id", REMAP, {"NEW_EXCL_ID": "false"}, "two far IDs share one exclusive local ID"),
+    ("remap_no_excl_wait", REMAP, {"EXCL_BLOCKS": "false"},
+     "responses of one far ID returned out of request order"),
+    ("remap_no_forward", REMAP, {"FORWARD": "false"}, 'invariant "one normal entry per far ID" failed'),
+    ("remap_hit_keeps_valid", REMAP, {"HIT_SETS_VALID": "false"},
+     'invariant "every outstanding request owned by one entry with its far ID" failed'),
+]
+
+
+def configure(source, overrides):
+    text = source.read_text()
+    for name, value in overrides.items():
+        text, count = re.subn(rf"^  {name}: .*;$", f"  {name}: {value};", text, flags=re.M)
+        if count != 1:
+            raise SystemExit(f"constant {name} not found in {source.name}")
+    return text
+
+
+def run(name, source, overrides, expected, build, threads, limit):
+    model = build / f"{name}.m"
+    model.write_text(configure(source, overrides))
+    c_file = build / f"{name}.c"
+    binary = build / name
+    log = build / f"{name}.log"
+
+    # the liveness property covers deadlock, and a finished session is quiet without idle flits
+    deadlock = "stuck" if expected == "pass" else "off"
+    subprocess.run(["rumur", "--threads", str(threads), "--deadlock-detection", deadlock,
+                    "--counterexample-trace", "full", "--output", str(c_file), str(model)],
+                   check=True, capture_output=True)
+    subprocess.run(["gcc", "-std=c11", "-O2", "-mcx16", "-o", str(binary), str(c_file), "-lpthread"],
+                   check=True)
+
+    start = time.monotonic()
+    try:
+        result = subprocess.run([str(binary)], capture_output=True, text=True, timeout=limit)
+        output = result.stdout + result.stderr
+        timed_out = False
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        timed_out = True
+    seconds = time.monotonic() - start
+    log.write_text(output)
+
+    states = re.search(r"(\d+) states, (\d+) rules fired", output)
+    summary = f"{states.group(1)} states" if states else "no state count"
+    if timed_out:
+        return False, f"{name}: timed out after {limit} s ({summary})"
+    if expected == "pass":
+        ok = "No error found." in output and result.returncode == 0
+    else:
+        ok = expected in output
+    verdict = "ok" if ok else "FAILED"
+    want = "no error" if expected == "pass" else f"error '{expected}'"
+    return ok, f"{name}: {verdict}, expected {want}, {summary}, {seconds:.1f} s"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build/model")
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--limit", type=int, default=300, help="seconds per run")
+    parser.add_argument("names", nargs="*", help="runs to do, all by default")
+    args = parser.parse_args()
+
+    build = pathlib.Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+    selected = [r for r in RUNS if not args.names or r[0] in args.names]
+    if args.names and len(selected) != len(args.names):
+        raise SystemExit("unknown run name")
+
+    failures = 0
+    for name, source, overrides, expected in selected:
+        ok, line = run(name, source, overrides, expected, build, args.threads, args.limit)
+        print(line, flush=True)
+        failures += not ok
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
