@@ -90,7 +90,6 @@ module tx_arbiter
   logic [4:0] issue_slot_q;
   logic       issue_heard_q;
   logic       boundary;
-  logic       keep_going;
   logic       ctrl_needed;
   logic       start_init;
   logic       start_data;
@@ -98,7 +97,6 @@ module tx_arbiter
   logic       start;
 
   assign boundary = ~issue_valid_q | (issue_beat_q == 2'd3);
-  assign keep_going = (issue_type_q == FLIT_INIT) ? (init_send | link_up) : link_up;
 
   assign start_init = boundary & init_send;
   assign start_data = boundary & ~init_send & link_up & send_ready;
@@ -119,7 +117,9 @@ module tx_arbiter
       issue_slot_q <= send_slot;
       issue_heard_q <= start_init & init_heard;
     end else begin
-      issue_valid_q <= issue_valid_q & ~boundary & keep_going;
+      // A started flit always sends its four beats, also when the link goes down under it,
+      // because the far side takes beats in fours.
+      issue_valid_q <= issue_valid_q & ~boundary;
       issue_beat_q <= issue_beat_q + 2'd1;
     end
   end
@@ -213,15 +213,13 @@ module tx_arbiter
 
   // Port stage
   logic                 read_data;
-  logic                 read_init;
   logic                 port_send;
   logic [GEN_BITS-1:0]  read_fields;
   logic [BEAT_BITS-1:0] port_beat;
   logic                 port_clk;
 
   assign read_data = read_type_q == FLIT_DATA;
-  assign read_init = read_type_q == FLIT_INIT;
-  assign port_send = read_valid_q & (read_init ? (init_send | link_up) : link_up);
+  assign port_send = read_valid_q;
 
   always_comb begin
     read_fields = '0;
