@@ -98,12 +98,14 @@ module apb_regs
   );
 
   // Address decode and read mux
-  logic        setup_phase;
+  logic        access;
   logic [9:0]  word;
   logic        mapped;
   logic [31:0] read_value;
 
-  assign setup_phase = apb_psel & ~apb_penable;
+  // A transfer is served in its first access cycle and completes with one wait state. An access
+  // phase that began while the block was in reset is served once the reset ends.
+  assign access = apb_psel & apb_penable & ~apb_pready;
   assign word = apb_paddr[11:2];
 
   always_comb begin
@@ -191,11 +193,9 @@ module apb_regs
     end
   end
 
-  // Writes take effect at the setup phase, when PWDATA and PSTRB are already
-  // valid, so the access phase returns registered outputs with no wait state.
-  assign write_cmd = setup_phase & apb_pwrite & write_ok & (word == REG_CREDIT_CMD);
-  assign write_data = setup_phase & apb_pwrite & write_ok & (word == REG_CREDIT_DATA);
-  assign write_timeout = setup_phase & apb_pwrite & write_ok & (word == REG_REPLAY_TIMEOUT);
+  assign write_cmd = access & apb_pwrite & write_ok & (word == REG_CREDIT_CMD);
+  assign write_data = access & apb_pwrite & write_ok & (word == REG_CREDIT_DATA);
+  assign write_timeout = access & apb_pwrite & write_ok & (word == REG_REPLAY_TIMEOUT);
 
   logic cmd_clk;
   logic data_clk;
@@ -265,8 +265,8 @@ module apb_regs
       slverr_q <= 1'b0;
       prdata_q <= '0;
     end else begin
-      ready_q <= setup_phase;
-      if (setup_phase) begin
+      ready_q <= access;
+      if (access) begin
         slverr_q <= apb_pwrite ? ~write_ok : ~mapped;
         prdata_q <= (apb_pwrite || !mapped) ? 32'd0 : read_value;
       end

@@ -659,6 +659,7 @@ module d2d_bridge
     .link_up        (link_up),
     .init_send      (init_send),
     .init_heard     (init_heard),
+    .init_start     (init_start),
     .size_aw        (size_aw),
     .size_ar        (size_ar),
     .size_b         (size_b),

@@ -15,6 +15,7 @@ module tx_arbiter
   input  logic                 link_up,
   input  logic                 init_send,
   input  logic                 init_heard,
+  input  logic                 init_start,
   input  logic [3:0]           size_aw,
   input  logic [3:0]           size_ar,
   input  logic [3:0]           size_b,
@@ -98,7 +99,9 @@ module tx_arbiter
 
   assign boundary = ~issue_valid_q | (issue_beat_q == 2'd3);
 
-  assign start_init = boundary & init_send;
+  // The first INIT waits out the cycle of init_start, in which the credit fields still hold the
+  // previous session's sizes.
+  assign start_init = boundary & init_send & ~init_start;
   assign start_data = boundary & ~init_send & link_up & send_ready;
   assign start_ctrl = boundary & ~init_send & link_up & ~send_ready & ctrl_needed;
   assign start = start_init | start_data | start_ctrl;
