@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had
+only the requirements and the plan and worked concrete cases through it. Rows
+R1 to R14 are the findings of the first review and rows S1 to S5 those of the
+second. Every fix is part of the specification and the interface. The last
+column names the testbench run of the verification plan, the model, or the
+layout step or project script that covers the row. A cell that reads "open"
+has no such run or script yet. Results of the runs are kept in the run records
+and are not claimed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - With the inbound crossing split W 40 and R 12, a credit loop of 45 to
+       56 link cycles needs 36 to 45 entries per channel, so W reached about
+       893 beats per 1000 fabric cycles and R about 270.
+     - high
+     - W and R share one 64-entry pool (8 reserved each, 48 shared) with a
+       free list and per-channel order. The loop is derived in "Link loops".
+     - workload, read_burst, credits
+   * - R2
+     - AW, W and B sharing one SRAM write port give 256 beats in 258 slots
+       (992 per 1000), below one beat per cycle.
+     - high
+     - AW, AR and B cross in 8-entry flop FIFOs beside the SRAM, which
+       carries W and R only. The goal is 1000.
+     - workload
+   * - R3
+     - Registering the AXI ready inputs at the pins halves every output
+       channel's rate.
+     - high
+     - Each ready input drives its channel's output load enable, budgeted as
+       an input port path (393 ps less setup).
+     - workload, backpressure
+   * - R4
+     - Holding W on ``m_axi_`` until AWREADY deadlocks against a legal slave
+       that raises AWREADY only together with WVALID.
+     - high
+     - W beats are presented once their AW is presented.
+     - backpressure
+   * - R5
+     - An exclusive read and write get different local IDs from the two
+       tables under load, so the ID-keyed monitor never pairs them.
+     - medium
+     - Exclusives take a local ID derived from the far ID, the same in both
+       tables, and wait until the far ID has nothing outstanding (see S1).
+     - remap
+   * - R6
+     - A link reset dropped ``m_axi_`` mid-burst (no WLAST) and the tables,
+       so late R beats matched a reused entry and went to the wrong far ID.
+     - high
+     - Link and fabric resets are separate. Link-down drains the fabric side
+       (SLVERR completion at ``s_axi_``, WSTRB 0 padding and response sinking
+       at ``m_axi_``), and the link comes up only after the flush handshake.
+     - reset_link, reset_fab, reset_all
+   * - R7
+     - A lost CTRL flit that carried credits or an ACK is never sent again,
+       so one error burst deadlocks a channel or replays for ever.
+     - high
+     - CTRL on every new far NAK count, on every CRC-good duplicate DATA flit,
+       on changed values, and at least every 64 idle TX cycles.
+     - credits, link_errors, link message model
+   * - R8
+     - Without an acknowledged INIT, resets released 200 cycles apart make
+       in-flight INITs restart the side that just came up, for ever.
+     - high
+     - Two-step INIT with a heard bit. An up side restarts only on INIT with
+       heard = 0.
+     - init_stagger, link message model
+   * - R9
+     - The two ends of the inbound crossing latched the credit limits
+       separately, and after ``presetn`` mid-handshake they disagreed, so R
+       data was decoded as an AR.
+     - high
+     - The fabric end needs no split. The link side latches the limits when
+       INIT starts, and the handshake ignores requests during the
+       synchronized ``presetn``.
+     - apb
+   * - R10
+     - Turned macros put their pins on a horizontal edge (5 x 28 um in a 96
+       um arm), and eight replay macros in a row need about 107 um.
+     - high
+     - Orientations R0 and MY only, facing pairs sharing pin channels,
+       outbound group about 67 x 28 um, replay bank two rows of pairs about
+       55 x 70 um.
+     - floorplan step of the flow, floorplan check open
+   * - R11
+     - Gray pointers over regions of 20, 40 or 12 entries change several
+       bits at the wrap (39 to 0 changes three), so a synchronizer can
+       capture a wrong pointer.
+     - high
+     - Every crossing counter counts in powers of two.
+     - Gray one-bit assertion in every run, workload and read_burst wrap
+       every counter
+   * - R12
+     - Static IR drop under the replay bank (24 mW on about 2,250 um2) is
+       likely above 3% with the bump currents of a typical case.
+     - medium
+     - Replay bank kept apart from the crossing banks, M5 to M7 straps over
+       macros, bumps feeding across their pads, drop estimated in the
+       specification.
+     - open (sign-off IR on the first routed database)
+   * - R13
+     - Hold buffers come near 7% of cell area: 1,420 macro inputs at about
+       32 ps each at FF, scan shift hold, and a late replay write clock
+       adding two buffers on 640 inputs.
+     - medium
+     - HB delay cells allowed, macro clock pins on the register tree,
+       offsets on read clocks only, hold area estimated by class.
+     - open (hold area by class script)
+   * - R14
+     - One offset per group cannot hold within 15 ps at both corners, since
+       +60 ps at SS is about +31 ps at FF.
+     - medium
+     - The schedule gives each group an SS and an FF value, measured per
+       corner.
+     - open (offset script)
+   * - S1
+     - Far IDs 0x005 and 0x805 map to one exclusive local ID under an
+       "0x800 plus low 11 bits" rule, so a stale exclusive write succeeds
+       after another master re-armed the monitor.
+     - high
+     - ``m_axi_`` IDs are 13 bits. Exclusives use ``{1, far ID}``, other
+       requests ``{0, entry}``. The port has 766 pins.
+     - remap
+   * - S2
+     - A normal request overtakes an outstanding exclusive with the same far
+       ID, because the two carry different local IDs.
+     - high
+     - Every request waits while an exclusive with the same far ID is
+       outstanding in that table.
+     - remap, remap pipeline model
+   * - S3
+     - W beats taken before their AW are flushed at link-down, and later
+       bursts are misaligned.
+     - high
+     - The slave port takes W only for an accepted AW.
+     - reset_link
+   * - S4
+     - A domain reset that clears one side's crossing pointers releases stale
+       messages before the other side sees link-down.
+     - high
+     - No crossing pointer is reset by a domain reset. Pointers are cleared
+       only under the flush handshake, after both sides have stopped.
+     - reset_sweep, reset_link, reset_fab
+   * - S5
+     - Link-down during a read burst returns ARLEN+1 SLVERR beats on top of
+       the beats already delivered.
+     - high
+     - The read outstanding table counts delivered beats, and the drain
+       returns only the rest.
+     - reset_link

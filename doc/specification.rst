@@ -1,0 +1,670 @@
+Haridwar-D2D specification
+==========================
+
+Haridwar-D2D is one link of an AXI die-to-die bridge in ASAP7. Local AXI
+traffic enters on the fabric clock, crosses into the link clock through an SRAM
+FIFO, and leaves as 256-byte flits on the PHY's TX port. Flits from the far die
+arrive on the RX port, are checked, and go back through a second SRAM FIFO to
+an AXI master on the fabric clock. A lost or corrupted flit is recovered by
+go-back-N replay from a 32-flit buffer. The block is one flat level,
+``d2d_bridge``, of about 80,000 placed cells (estimate) and 18 SRAM macros.
+The remap depth ``REMAP_DEPTH`` was planned at 128 and may lie between 32 and
+160 after trial synthesis. The present top level sets 64.
+The I/O chiplet carries four of them, one per compute-die link.
+
+What is seen at the ports and registers is specified in "Interface", the
+credit and NAK loops are derived in "Link loops", and the findings of the plan
+reviews are in "Design review".
+
+
+Design overview
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - unit
+     - domain
+     - job
+   * - ``axi_slave_port``
+     - fabric
+     - registered ingress of AW, W, AR and egress of R, B at ``s_axi_``,
+       outstanding tables for SLVERR completion after link-down
+   * - ``axi_master_port``
+     - fabric
+     - registered egress of AW, W, AR and ingress of R, B at ``m_axi_``,
+       drain after link-down
+   * - ``id_remap`` (two)
+     - fabric
+     - write and read tables of ``REMAP_DEPTH`` entries, far ID to local ID
+   * - ``out_crossing``
+     - both
+     - W 32 and R 32 entries in five 64x64 macros, flop FIFOs for AW, AR, B
+   * - ``in_crossing``
+     - both
+     - one 64-entry W and R pool in five 64x64 macros with a free list, flop
+       FIFOs for AW, AR, B, and the fabric side of the flush handshake
+   * - ``tx_packer``
+     - link
+     - takes messages from the outbound crossing under credits and builds
+       DATA flits with their stored CRC
+   * - ``replay_ctrl``
+     - link
+     - replay buffer of eight 128x64 macros, ACK retire, NAK and timeout
+       rewind
+   * - ``tx_arbiter``
+     - link
+     - flit choice, sampled fields and their CRC, TX port stage
+   * - ``rx_checker``
+     - link
+     - RX port stage, CRC and sequence checks, go-back-N drop, ACK and NAK
+   * - ``rx_unpacker``
+     - link
+     - register stage into the inbound crossing
+   * - ``link_ctrl``
+     - link
+     - flush handshake on the link side, INIT exchange, link up and down
+   * - ``apb_regs``
+     - pclk
+     - registers and their handshake crossings
+
+The outbound pipeline runs from the ``s_axi_`` port registers through the
+crossing write, the Gray pointer synchronizer and the crossing read to the
+packer, which builds a DATA flit one slot per cycle, computes its stored CRC
+and writes it whole into the replay buffer. The TX arbiter then reads new and
+replayed flits alike from the replay buffer into the TX port register. The inbound pipeline runs from the RX port register through the
+per-beat CRC, the flit check, the crossing write, the Gray synchronizer and the
+crossing read to the remap tables and the ``m_axi_`` port registers.
+
+The link moves one 512-bit beat per link cycle each way (768 Gb/s raw), and
+each beat holds at most one message. A W stream at one beat per fabric cycle
+needs 0.8 slots per link cycle, so the link has 20% headroom for AW, B and
+CTRL flits. Requests and responses cross in 8-entry flop FIFOs beside the SRAM,
+so the SRAM ports carry only W and R and lose no slot to them.
+
+Two loops set the link's rates, and "Link loops" counts both from the RTL with
+the PHY latency *P* as a parameter. The credit loop of a data channel is
+38 + 2 *P* to 46.25 + 2 *P* link cycles, 54 to 62 at *P* = 8, so a W or R stream
+at 0.8 messages per link cycle needs up to 50 credits against the 56 (8
+reserved and 48 shared) that one channel can hold at the reset sizes. Full rate
+holds for *P* up to 11. The NAK loop puts the first replayed beat into the TX
+port register at most 8 link cycles after the NAK-carrying flit's last beat
+enters the RX port register, against the budget of 10.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 18 40
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - clocks
+   * - ``clk_link``
+     - PHY's PLL, pin at the notch corner
+     - 666.6 ps
+     - 20 / 8 ps
+     - TX, RX, replay, link control, link side of both crossings
+   * - ``clk_fab``
+     - fabric, pin mid north edge
+     - 833.3 ps
+     - 25 / 8 ps
+     - both AXI ports, remap tables, fabric side of both crossings
+   * - ``pclk``
+     - APB, pin mid west edge
+     - 5 ns
+     - 150 / 8 ps
+     - APB registers
+
+The three clocks are asynchronous. Every path between them passes a
+two-stage synchronizer (Gray pointers, handshakes) or is data held stable
+under such a handshake, and is bounded in the constraints by a maximum delay
+of one link period that ignores clock latency, with no hold check. No clock
+groups are used, so an unlisted crossing still shows up in timing. Setup is
+timed at SS, 0.63 V and 100 C with 5% OCV, and hold at SS and FF.
+
+Every register group with an enable sits behind a ``d2d_clock_gate`` (the
+kit's ICG cell, test enable on ``scan_en``), and the enable includes the
+domain's reset so that the reset reaches the group.
+
+
+Resets
+------
+
+Each domain has its own active-low reset port. A port is asynchronous to its
+clock, so it passes a two-flop synchronizer in its own domain, and every
+register takes the synchronized reset synchronously. The synchronizer flops
+have no reset of their own (the kit's scan flops have none). In ``test_mode``
+the synchronizer is bypassed and the port drives the reset directly.
+
+The minimum length of each reset is 4 cycles of its own clock (2.67 ns for
+``rst_link_n``, 3.33 ns for ``rst_fab_n``, 20 ns for ``presetn``). We get there
+as follows. The port falls and rises at times unrelated to the clock, so the
+first and the last edge of the low period may each find the first synchronizer
+flop inside its setup and hold window and resolve either way. A low period of
+4 cycles spans 4 rising edges, so at least 2 of them sample a clean 0. The
+synchronized reset is then high for at least 2 consecutive cycles, starting 2
+edges later, and every register sees at least one reset edge with one to
+spare. One edge is all a register needs, because every register with a reset
+value takes it directly from the synchronized reset and none depends on
+another register's reset value. Clock-gated groups see that edge too, since
+their enables include the reset.
+
+A longer reset is not needed to clear pipelines or handshakes, because no
+reset clears state that another domain shares. Crossing pointers, the inbound
+free list and the freed-entry counts behind the credit fields are not reset at
+all. After the reset ends,
+the link side and the fabric side run the flush handshake, which clears them
+only once both sides have stopped, and the link then comes up through INIT.
+The handshake takes as long as it needs, so it imposes nothing on the reset
+length. The clock must run during the reset and for two cycles after it, for
+the synchronizer. The synchronized ``presetn`` also clears the link-domain copy
+of the registers through a second synchronizer. It is high for at least 2
+``pclk`` cycles (10 ns), which at least 13 link edges sample.
+
+The behaviour of each reset alone and together is in "Interface", section
+"Reset and drain". The APB-to-link handshake ignores requests while the
+synchronized ``presetn`` is active, and the link side latches the credit
+limits when INIT starts, so both ends of the inbound crossing always work with
+one set of sizes.
+
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - as above
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - all three roots at 100 MHz from the tester, through the same ports
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+There is no clock mux inside the block. The 16 scan chains each stay inside
+one domain and are shared out by flop count (9 link, 6 fabric, 1 APB in the
+present constraints). Scan ports are budgeted at 4 ns in ``shift``.
+
+
+Floorplan
+---------
+
+The outline is an L. The bounding box is 240 x 150 um at the first trial, with
+a 144 x 75 um notch at the south-east corner for the PHY hard macro, which
+must sit on the bump field at the die edge. The notch is 30% of the box, so
+the L has
+
+    240 x 150 - 144 x 75 = 36,000 - 10,800 = 25,200 um2.
+
+At 63% utilization it holds 15,876 um2 of cells and macros. The 18 macros take
+
+    8 x 8.36 x 33.6 + 10 x 8.36 x 28 = 2,247 + 2,341 = 4,588 um2,
+
+which leaves 11,288 um2 for standard cells, about 0.14 um2 per cell at
+80,000 cells. Utilization here counts cells and macros over the whole L.
+
+The box is resized after trial synthesis with the same proportions, width
+*W* = 1.6 *H* and a notch of 0.6 *W* by 0.5 *H*. The L is then 0.7 *W H* =
+1.12 *H*\ :sup:`2`, and 63% utilization gives
+
+    *H* = sqrt((*A*\ :sub:`cells` + 4,588) / (0.63 x 1.12)), *W* = 1.6 *H*,
+
+which returns *H* = 150 um for *A*\ :sub:`cells` = 11,288 um2. Two parts of the
+plan limit how far the box can shrink. The replay bank is 70.2 um tall and
+must fit under the corner line at 0.5 *H* with the TX stage beside it, which
+needs *H* of about 146 um (*A*\ :sub:`cells` about 10,450 um2). The
+``s_axi_`` pins need 84 um of the 0.4 *W* north edge of the west arm, which
+needs *H* of at least 131 um. Below those sizes the floorplan has to change,
+not just scale.
+
+The notch carries placement and routing blockages on every layer, no rows and
+no power grid. Rows are cut at the notch and around every macro (1 um halo).
+
+.. list-table:: Regions at the first trial outline (origin at the south-west corner)
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - contents
+     - x (um)
+     - y (um)
+     - edge pins
+   * - slave port and its outstanding tables
+     - 0 to 96
+     - 130 to 150
+     - ``s_axi_`` on the north edge
+   * - outbound crossing group
+     - 14.5 to 81.5
+     - 102.5 to 130.5
+     -
+   * - packer
+     - 0 to 96
+     - 75 to 102
+     -
+   * - replay bank
+     - 16.0 to 71.0
+     - 2.4 to 72.6
+     -
+   * - TX stage
+     - 71 to 96
+     - 0 to 75
+     - ``tx_`` on the notch's vertical edge
+   * - ACK and NAK decode, ``replay_ctrl``, ``tx_arbiter``
+     - around the inner corner (96, 75)
+     -
+     - ``clk_link``, ``rst_link_n`` at the corner
+   * - RX checker and unpacker
+     - 96 to 240
+     - 75 to 95
+     - ``rx_`` on the notch's horizontal edge
+   * - inbound crossing group
+     - 134.5 to 201.5
+     - 90 to 118
+     -
+   * - remap tables and master port
+     - 96 to 240
+     - 118 to 150
+     - ``m_axi_`` on the north edge
+   * - ``apb_regs``, scan
+     - along x = 0
+     -
+     - APB, scan, ``pclk``, ``presetn`` on the west edge
+
+The slave port's two outstanding tables (about 5,400 flops at
+``REMAP_DEPTH`` = 128, estimate) are its largest part and use the space beside
+the outbound group as well. Placed utilization in the upper west arm is the
+first thing to check after trial placement.
+
+
+Pins
+----
+
+Pins on vertical edges use M4 and M6, and pins on horizontal edges M5 and M7,
+at four tracks or more apart. With the kit's pitches (48 nm on M4 and M5, 64
+nm on M6 and M7) that is one pin per 0.192 um on the lower layer and one per
+0.256 um on the upper, or 9.1 pins per um of edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 28 14 24
+
+   * - ports
+     - pins
+     - edge
+     - length needed
+     - share of the edge
+   * - ``tx_``
+     - 514
+     - notch vertical, 75 um
+     - 56.4 um
+     - 75%
+   * - ``rx_``
+     - 514
+     - notch horizontal, 144 um
+     - 56.4 um
+     - 39%
+   * - ``s_axi_``
+     - 762
+     - north over the west arm, 96 um
+     - 83.6 um
+     - 87%
+   * - ``m_axi_``
+     - 766
+     - north over the north-east part, 144 um
+     - 84.1 um
+     - 58%
+   * - APB, scan, ``pclk``, ``presetn``
+     - 121
+     - west, 150 um
+     - 13.3 um
+     - 9%
+   * - clocks and resets of link and fabric
+     - 4
+     - notch corner, mid north edge
+     -
+     -
+
+The pin script spreads each group evenly over its edge in name order.
+``tx_data[191:0]`` (control bits) therefore sit at the south end of the TX
+edge and ``tx_valid`` and ``tx_sof`` next to the corner. On the RX edge the
+control bits, NAK and CRC field included, lie within 54 um of the corner, and
+``rx_valid`` and ``rx_sof`` at its east end, 142 um away.
+
+
+Macros and pin channels
+-----------------------
+
+Each macro has its 208 (64x64) or 210 (128x64) signal pins on M4 along one
+long edge and obstructs M1 to M4. Turning a macro would put that edge
+horizontal, and five 28 um edges do not fit a 96 um arm, so every macro is
+placed R0 (pins west) or MY (pins east). Macros stand in facing pairs that
+share one pin channel.
+
+A wire leaves its pin on M4 into the channel and runs along it on the
+vertical layers M3, M5 and M7, which offer 27.8 + 20.8 + 15.6 = 64.2 tracks per
+um. We let signals take 60% of them and leave the rest to the power straps and
+vias. The channel width is then the largest number of wires that cross the
+channel at one height, over 0.6 x 64.2 = 38.5 wires per um.
+
+- Replay bank. If every wire of a pair ran to the channel's north end, toward
+  the packer and the corner, a pair would put 2 x 210 pins less 18 shared
+  (addresses, enables, clocks), 402 wires, into it and need 10.4 um. The flow
+  uses 10.8 um. In the present placement the read data of each macro leaves east
+  over the macros on M6 toward the TX port registers, and the bottom row's
+  wires continue north over the top row's macros on M5 and M7, which the
+  macros leave free, so the channel keeps margin for pin escapes and the tie
+  cells of the constant write masks. The bank is 4 x 8.36 + 2 x 10.8 = 55.0 um
+  wide and 2 x 33.6 + 3.0 = 70.2 um tall.
+- Crossing groups. The write side enters at one end of the channel and the read
+  side leaves at the other, so the most wires cross the channel on the write
+  side, 2 x 128 data and mask wires plus 8 shared, 264 wires and 6.9 um. The
+  flow uses 8.4 um. Five macros make two pairs plus one R0 macro with its own
+  channel, so a group is 5 x 8.36 + 3 x 8.4 = 67.0 um by 28 um.
+
+The replay read path and the NAK loop use these wires, with the corner logic
+(ACK and NAK decode, ``replay_ctrl`` pointers, the arbiter's issue register)
+placed around (88, 70). The replay macros are placed in name order, so macro
+*m* holds ``tx_data[64m+63:64m]`` and sits level with those TX pins, and its
+read data runs nearly straight east.
+
+.. list-table:: Planned wire lengths (Manhattan, estimate)
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - path
+     - length
+     - stage
+   * - RX port registers to the flit CRC register (mid RX edge)
+     - up to 71 um
+     - RX port to CRC result
+   * - CRC result to the far NAK register at the corner
+     - about 67 um
+     - CRC result to NAK field
+   * - far NAK register to ``replay_ctrl``
+     - about 22 um
+     - NAK qualify and rewind
+   * - issue register to the farthest read address pins (29.8, 22)
+     - about 106 um
+     - replay read address
+   * - issue register to the nearest read address pins (57.3, 58.6)
+     - about 42 um
+     - replay read address
+   * - farthest read data pins to their TX port registers
+     - about 70 um
+     - replay read data
+
+With the kit's RC table (12 ohm/um and 0.15 to 0.18 fF/um on M6 and M7),
+106 um of wire is about 1.3 kohm and 17 fF. With one repeater and the load of
+eight macro pins that is roughly 30 to 40 ps, against a 666.6 ps cycle. These
+are estimates until placed timing, which sets the skew schedule below.
+
+
+Power grid and IR drop
+----------------------
+
+Signals route on M1 to M7, and M8 and M9 carry the power mesh. M5 to M7
+straps over each macro join its M4 supply rails. The mesh is fed from VDD and
+VSS bumps over the block, each rail on a 40 um pitch, and each bump feeds the
+mesh across its pad. Static IR drop must stay within 3% of the supply on each
+rail, counting 3 mW for each macro at full rate. The block is one level, so
+the whole 3% is the block's own, measured from its bump points.
+
+The replay bank is the densest load and is kept apart from the crossing
+banks. We estimate the VDD drop under it with the grid of the power-grid
+script as it stands: M8 and M9 straps 1.6 um wide on a 40 um pitch per rail
+(VDD M8 straps at y = 10 and 50 um across the two bank rows, VDD M9 straps at
+x = 10 and 50 um), and over each macro M5 straps 0.12 um wide every 2 um, M6
+straps 0.288 um every 4 um and M7 straps 0.544 um every 4 um per rail. Sheet
+resistances are those of the flow's extraction rules (0.46 ohm/sq on M5, 0.40
+on M7, 0.34 on M8, 0.36 on M9). The M9 straps are taken as fed along their
+length, which is what bumps on every VDD crossing of the 40 um grid give. VSS
+is the same.
+
+.. list-table:: IR drop under the replay bank (estimate)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - present grid
+     - M8 pair added per bank row
+   * - budget, 3% of 0.7 V at the typical corner
+     - 21 mV
+     - 21 mV
+   * - bank current, 8 x 3 mW at 0.7 V, on 2,247 um2 of macros (15 uA/um2)
+     - 34 mA
+     - 34 mA
+   * - M8 strap between two M9 feeds 40 um apart, three macros (12.9 mA) on it
+     - 13.6 mV
+     - 6.8 mV
+   * - over the macro, from the M8 strap to the far end of the macro on M7 and
+       M5 (26 um arm in the bottom row)
+     - 11.4 mV
+     - 4.9 mV
+   * - M7 to M8 vias, two arrays of about 20 cuts per macro
+     - 0.9 mV
+     - 0.9 mV
+   * - total at the worst macro, before standard-cell current
+     - 26 mV
+     - 13 mV
+
+Each line is a distributed load on a strap fed at its ends (drop =
+*I* *r* *L* / 8 for a strap fed at both ends, *I* *r* *L* / 2 for an arm fed
+at one end). With the present grid the estimate is over the limit before any
+standard-cell current is counted, as the first review expected. Two changes
+bring it to about 13 mV and leave room for the TX stage and packer beside the
+bank: an extra M8 VDD and VSS pair through the middle of each bank row, which
+halves both the M8 segment current and the arm over each macro, and the same
+for the crossing groups if their routed figure calls for it. The sign-off IR
+check on the routed database, at the workload's power with 3 mW per macro and
+the real feed points, replaces this estimate.
+
+
+Clock tree and skew schedule
+----------------------------
+
+``clk_link`` enters at the notch corner and must reach every sink within
+380 ps, with skew of 60 ps or less beyond the planned offsets. The farthest
+link sinks are the far corner of the replay bank and the east end of the RX
+logic, both about 150 um from the clock pin. Macro clock pins hang on the
+register tree, not on a tree of their own. Port registers carry no offset.
+
+The constraints carry a skew schedule, one Tcl table sourced by every mode's
+SDC. Each row names a group of registers or macro clock pins by query, its
+offset at SS and at FF, and the reason for it. A buffer at FF gives about half
+of its SS delay, so the FF value is set separately (for example +60 ps at SS is
++31 ps at FF). Before the tree exists the offsets are applied as ideal latency
+on the group's clock pins. After the tree they are built by buffers on the
+group's leaf nets, and a project script measures every group's mean arrival
+in the routed database at each corner against that corner's value, within
+15 ps.
+
+The schedule starts with two groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - group
+     - SS
+     - FF
+     - reason
+   * - replay macro read clocks
+     - +60 ps
+     - +31 ps
+     - the read address crosses the bank from the issue register at the
+       corner, and the read data has time to spare into the TX port registers
+   * - ``id_remap`` compare registers
+     - +40 ps
+     - +21 ps
+     - the compare against every entry fills its fabric cycle, and the
+       allocate stage behind it is short
+
+The write clocks of the replay macros stay on time, because a late write clock
+would need hold buffers on every write input. These are starting values, and
+placed timing at the slow corner decides the final ones.
+
+
+Hold buffers
+------------
+
+Hold fixes must stay under 7% of standard-cell area, which is 790 um2 of the
+11,288 um2 at the first outline. We estimate the hold area by class before the
+tree is built, using the kit's hold buffers at FF (RVT, light load, from the
+kit's Liberty): HB1xp67 gives 12 to 16 ps for 0.058 um2, HB2xp67 18 to 24 ps for
+0.073 um2 and HB4xp67 34 to 41 ps for 0.102 um2.
+
+.. list-table:: Hold-buffer area by class (estimate)
+   :header-rows: 1
+   :widths: 38 34 14 14
+
+   * - class
+     - count and need
+     - area (um2)
+     - share of cells
+   * - macro inputs (50 ps macro hold)
+     - 1,420 inputs (640 replay, 780 crossing) at about 32 ps, one HB4xp67
+       each
+     - 145
+     - 1.3%
+   * - replay read inputs under the late read clock
+     - 64 inputs at +31 ps more, one HB4xp67 each
+     - 7
+     - 0.1%
+   * - input ports (minimum input delay 0)
+     - 1,329 inputs, one HB2xp67 each
+     - 97
+     - 0.9%
+   * - scan shift (Q to SI)
+     - 10% of about 20,000 chain links, one HB4xp67 each
+     - 204
+     - 1.8%
+   * - other short paths
+     - 5% of about 20,000 flops, one HB2xp67 each
+     - 73
+     - 0.6%
+   * - total
+     -
+     - 526
+     - 4.7%
+
+The 1,420 macro inputs are the data, address and enable pins of every macro
+(at most 80 on each replay macro and 78 on each crossing macro), since the
+write masks are constant. Data bits that are always 0 (slot bits above the
+widest message) need no buffer, so the count is an upper bound. The flop count and the scan share are assumptions until trial
+synthesis, and the macro figure rests on the typical-only macro model. The
+estimate leaves about 260 um2 of margin. Each HB4xp67 also adds 67 to 83 ps
+at SS on its path, so the write paths into the macros must carry that delay in
+setup. A late write clock on the replay bank would add two buffers on each of
+its 576 write inputs (about 120 um2), which is why the schedule puts offsets
+on read clocks only. A project script reports the hold area by these classes after the tree
+and the FF repair.
+
+
+Verification plan
+-----------------
+
+The specification and a Python reference model come first. Two Murphi models
+follow, one of the link protocol's messages and one of the ``id_remap``
+pipeline cycle by cycle, run by ``make model`` outside CI. The SystemVerilog
+testbench models the far die and the fabric from this specification and runs
+in Verilator for sign-off. It carries AXI protocol assertions on all four AXI
+ports (both dies' views), a scoreboard of exactly one response per accepted
+request, and the NAK loop assertion (first replayed beat within 10 link
+cycles). The crossings carry an assertion that each synchronized Gray bus
+changes at most one bit per source edge.
+
+.. list-table:: Testbench runs (``+test=NAME +seed=N``, all together under 40 s)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it checks
+   * - workload
+     - 256-beat writes both ways at full rate, prints ``FIGURE
+       out_beats_per_kcycle`` and ``FIGURE in_beats_per_kcycle`` (W beats per
+       1000 fabric cycles over whole bursts in steady state, goal 1000), and
+       gives the activity for power
+   * - read_burst
+     - 256-beat reads both ways at the reset credit sizes, same goal
+   * - link_errors
+     - corrupted DATA, CTRL and INIT flits, go-back-N replay, the NAK loop
+       bound, replay timeout
+   * - credits
+     - credit exhaustion, B credits exhausted with corrupted credit-return
+       CTRL flits, reserved and shared kinds
+   * - remap
+     - table full, per-ID order, exclusive pairs with an ID-keyed monitor,
+       far IDs 0x005 and 0x805, requests behind an outstanding exclusive
+   * - backpressure
+     - random backpressure on every AXI channel, and an ``m_axi_`` slave that
+       raises AWREADY only with WVALID
+   * - apb
+     - every register, refused writes, ``presetn`` pulsed at each pclk cycle
+       of a credit-limit write and then a re-initialization
+   * - reset_link
+     - ``rst_link_n`` alone mid-traffic at random beats, an access in the
+       first cycle after it, W before AW, partly returned reads
+   * - reset_fab
+     - ``rst_fab_n`` alone mid-traffic, an access in the first cycle after it
+   * - reset_all
+     - resets together, each at its minimum length, from a random start state
+   * - reset_sweep
+     - each reset at its minimum length at each cycle offset of a transfer
+       between clocks
+   * - init_stagger
+     - far die started 0 to 300 cycles late, each of the first 8 INITs
+       corrupted
+
+Project scripts cover what the sign-off command does not measure: a scan
+shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, utilization over the L, ``clk_link``
+insertion and skew, the skew schedule per corner, hold-buffer area by class,
+SLVT share (at most 35% of cells), pin sides and scan chains. The sign-off
+command checks the testbench on RTL and netlists, coverage and mutants,
+equivalence, clock-domain crossings, timing in both modes at both corners,
+electrical limits, placement, routing, the power grid, static IR drop, DRC and
+LVS. Results are kept in the run records, and none are claimed here.
+
+The link message model is written at the smallest size at which requests
+collide: sequence numbers modulo 4 with a window of 2, one or two messages per
+session and side, one data channel with one reserved and one shared credit,
+channels of two flits that may corrupt or drop a flit, and one reset of either
+side. It leaves out time (the replay timeout, the 64-cycle idle CTRL and the
+INIT pace are free choices in it), so the NAK loop and the credit loop are
+checked only in the testbench. Its writer had to decide two points that the
+plan leaves open.
+
+- A side stays down after its reset until every flit in flight toward it has
+  arrived. The RTL meets this with a quiet time: the link side waits 128 link
+  cycles after going down before it starts the flush handshake, which is
+  longer than a link round trip (2 *P* plus about 20 cycles) for *P* up to
+  54.
+- The flit that brings a side up from INIT is not used in the model. The RX
+  checker does use it (see "Interface", section "INIT handshake"), so this
+  difference stays open until the model is run against the present checker.
+
+The ``id_remap`` pipeline model has one table of depth 2 and three far IDs
+(0x005 and 0x805, which differ only in the top bit, and 0x006), with no
+payloads, bursts or handshake stalls beyond those of the pipeline. The read
+and write tables share no state, so one table stands for both, and the
+exclusive pair meets only in the fabric's monitor. It checks that every
+outstanding request is owned by exactly one entry or exclusive ID that holds
+its far ID, that responses of one far ID return in request order with the right
+far ID, that exclusive IDs never collide, and that the table can always empty.
+Its writer decided that the outstanding limit is taken at the start of the
+cycle, so a release makes room one cycle later, and the model keeps the four
+fixes as switches (13-bit exclusive IDs, requests blocked behind an
+exclusive with their far ID, forwarding from stage 2, and a hit that keeps a
+released entry valid), so that each can be shown to be needed.
+
+Both models are run by ``make model``, and their results go into the run
+records.
