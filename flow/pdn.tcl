@@ -1,0 +1,67 @@
+# Power grid: M1 rails, an M8 and M9 mesh, and M5 to M7 straps over each macro
+
+source [file dirname [info script]]/settings.tcl
+set out_dir $::env(STAGE_DIR)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+read_db $::env(IN_DB)
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells: rails on M1 and the mesh, each rail's straps 40 um apart. Thin M5 straps join
+# the rails to the mesh, because a via stack from M1 to M9 would cross the other rail's M8 straps.
+set mesh_offset [expr {$mesh_pitch / 4}]
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$rail_strap_pitch / 2 - 0.12}] \
+    -pitch $rail_strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macros: their M4 rails rise through M5, M6 and M7 straps to the M8 mesh. The V6 arrays get a
+# wider cut pitch, since the stock one breaks the kit's via spacing.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+    -orient {R0 MY} -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.88 -pitch 2.0 -offset 0.5
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 1.712 -pitch 4.0 -offset 1.0
+add_pdn_stripe -grid macros -layer M7 -width $macro_strap_width -spacing [expr {2.0 - $macro_strap_width}] \
+    -pitch 4.0 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M7 M8}
+
+pdngen
+
+# The notch carries no grid: pdngen keeps out of its obstructions, and any shape left there is an error
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set notch_x0 [expr {round([$die xMax] * (1.0 - $notch_width_share))}]
+set notch_y1 [expr {round([$die yMax] * $notch_height_share)}]
+set inside 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox xMax] > $notch_x0 && [$sbox yMin] < $notch_y1} { incr inside }
+        }
+    }
+}
+puts "pdn: $inside grid shapes inside the notch"
+if {$inside} { write_def $out_dir/d2d_bridge.notch.def; error "the power grid enters the notch" }
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out_dir/d2d_bridge.odb
+write_def $out_dir/d2d_bridge.def

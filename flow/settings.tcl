@@ -1,0 +1,67 @@
+# Layout settings of d2d_bridge, by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef $platform_dir/lef/fakeregfile_64x64.lef]
+set slow_libs {}
+foreach vt {L R SL} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+                      $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+set macro_libs [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib]
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+# Repair may size scan flops but never brings back a plain flop, and clock gates stay as instantiated
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+
+# Floorplan: an L, the bounding box with its south-east notch blocked. The box keeps the
+# proportions of the first trial (240 x 150 um with a 144 x 75 um notch) and is sized by its
+# width in um, or by the target utilization of the L where the width is "fit".
+set box_width fit
+set box_aspect 1.6
+set notch_width_share 0.6
+set notch_height_share 0.5
+set utilization_target 0.63
+set core_margin 1.08
+
+# Pins: vertical edges on M4 and M6, horizontal edges on M5 and M7, four tracks apart at least
+set pin_layers_vertical_edge {M4 M6}
+set pin_layers_horizontal_edge {M5 M7}
+set pin_track_spacing 4
+set pin_depth 0.4
+
+# Macros: facing pairs, pins toward a shared channel
+set macro_orientations {R0 MY}
+set macro_channel_outbound 8.4
+set macro_channel_replay 10.8
+set macro_channel_inbound 8.4
+set replay_row_gap 3.0
+set macro_halo 1.0
+
+# Taps within 25 um of every cell (sign-off allows 30)
+set tap_distance 25
+
+# Routing layers: signals stay at M7 and below, since M8 and M9 carry the power mesh. M1 holds
+# the cells' pins and rails, so wires start on M2.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set mesh_pitch 40.0
+set mesh_width 1.6
+set rail_strap_pitch 10.8
+set macro_strap_width 0.544
+
+# Scan
+set scan_chain_count 16
+
+# Placement
+set place_density 0.70
