@@ -66,3 +66,32 @@ check_floorplan: $(PLACE_DIR)/d2d_bridge.def
 
 clean:
 	rm -rf $(BUILD)
+
+# Continuous integration: bench checks, the flow through placement, early sign-off and the model tests.
+# Each step is run, its result is written down, and the last line counts them.
+SIGNOFF := signoff run signoff/d2d_bridge.toml -j 8
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-bench ci-flow ci-early ci-model
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/results.txt
+	@for step in ci-bench ci-flow ci-early ci-model; do \
+	  if $(MAKE) --no-print-directory $$step; then echo "passed $$step" >> $(CI_DIR)/results.txt; \
+	  else echo "failed $$step" >> $(CI_DIR)/results.txt; fi; \
+	done
+	@cat $(CI_DIR)/results.txt
+	@passed=$$(grep -c '^passed' $(CI_DIR)/results.txt); failed=$$(grep -c '^failed' $(CI_DIR)/results.txt); \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci-bench
+
+ci-flow: timing check_floorplan picture
+	$(PYTHON) scripts/check_timing.py $(PLACE_DIR)/timing.rpt signoff/pending
+
+ci-early: $(PLACE_DIR)/d2d_bridge.def
+	$(SIGNOFF) --early $(PLACE_DIR)/d2d_bridge.def --out build/signoff/ci-early
+
+ci-model:
+	$(PYTHON) -m pytest -q model/tests

@@ -92,7 +92,7 @@ and are not claimed here.
      - Orientations R0 and MY only, facing pairs sharing pin channels,
        outbound group about 67 x 28 um, replay bank two rows of pairs about
        55 x 70 um.
-     - floorplan step of the flow, floorplan check open
+     - floorplan script, the floorplan check (scripts/check_floorplan.py) on the placed DEF and the early sign-off run in CI
    * - R11
      - Gray pointers over regions of 20, 40 or 12 entries change several
        bits at the wrap (39 to 0 changes three), so a synchronizer can

@@ -8,4 +8,4 @@ read_def $::env(DEF)
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Shape Types/Pins" visible true
-save_image -width 1600 $::env(IMAGE)
+save_image -width 700 $::env(IMAGE)

@@ -33,3 +33,48 @@ scheme = "reset"
 from = ["rst_link_n", "rst_fab_n", "presetn"]
 modes = ["func"]
 reason = "each reset port passes a two-stage reset synchronizer in its own domain"
+
+# Port budgets in shift, where the functional ports keep the budgets of func
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 0.235]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.235]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.415]
+output_ns = [0.0, 0.415]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.415]
+output_ns = [0.0, 0.415]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+# Clocks, resets, test controls and scan ports in the modes that the budgets above leave out
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
