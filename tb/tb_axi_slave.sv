@@ -94,7 +94,13 @@ module tb_axi_slave
   initial
     trace = $test$plusargs("trace");
   logic awready_reg = 0;
+  logic wready_reg = 0;
+  bit w_head_aw_taken = 1;
   assign awready = set.awready_with_wvalid ? (awready_reg && wvalid) : awready_reg;
+
+  // A slave that waits for WVALID to take an AW must not take the W beats of that burst before its
+  // AW, or it would wait for ever on a burst whose beats are all gone.
+  assign wready = set.awready_with_wvalid ? (wready_reg && (w_head_aw_taken || awready)) : wready_reg;
 
   // Write jobs in AW order, from presentation on
   bench_req wjobs [$];
@@ -155,7 +161,6 @@ module tb_axi_slave
   bit r_in_burst = 0;
 
   initial begin
-    wready = 0;
     arready = 0;
     bvalid = 0;
     rvalid = 0;
@@ -408,7 +413,7 @@ module tb_axi_slave
     if (hold) begin
       clear_all();
       awready_reg <= 0;
-      wready <= 0;
+      wready_reg <= 0;
       arready <= 0;
       bvalid <= 0;
       rvalid <= 0;
@@ -587,8 +592,14 @@ module tb_axi_slave
         end
       end
 
+      w_head_aw_taken = 1;
+      foreach (wjobs[j])
+        if (wjobs[j].m_beats <= int'(wjobs[j].ax.len)) begin
+          w_head_aw_taken = wjobs[j].aw_accepted;
+          break;
+        end
       awready_reg <= chance(set.awready_percent);
-      wready <= chance(set.wready_percent);
+      wready_reg <= chance(set.wready_percent);
       arready <= chance(set.arready_percent);
     end
   end
