@@ -1066,6 +1066,35 @@ module d2d_bridge_tb;
     u_far.set.resp_hold_b = 0;
     quiesce(20000, "s_axi_ write table");
 
+    // A normal read must not wait behind an outstanding exclusive read of another far ID
+    u_slave.set.hold_r = 1;
+    u_far.set.gen_id_base = 12'h805;
+    u_far.set.gen_id_count = 1;
+    u_far.set.gen_exclusive_percent = 100;
+    traffic(0, 1, 0, 0, 0);
+    waited = 0;
+    while (u_slave.outstanding[1] < 1 && waited < 4000) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (u_slave.outstanding[1] != 1)
+      bench_fail($sformatf("remap: the exclusive read did not reach m_axi_ (%0d outstanding)", u_slave.outstanding[1]));
+    // Far ID 0x005 shares the low 11 bits with the exclusive's 0x805
+    u_far.set.gen_exclusive_percent = 0;
+    u_far.set.gen_id_base = 12'h005;
+    traffic(0, 6, 0, 0, 0);
+    waited = 0;
+    while (u_slave.outstanding[1] < 2 && waited < 4000) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (u_slave.outstanding[1] < 2)
+      bench_fail($sformatf("remap: normal reads of other far IDs waited behind an outstanding exclusive read (%0d at m_axi_, far die issued %0d, %0d reads open there)",
+                           u_slave.outstanding[1], u_far.gen_issued, u_far.gen_out_r.size()));
+    u_slave.set.hold_r = 0;
+    quiesce(20000, "reads beside an exclusive");
+    u_far.set.gen_id_base = 0;
+
     // Exclusive pairs while the two tables hold different far IDs
     u_slave.set.r_latency_min = 10;
     u_slave.set.r_latency_max = 150;
