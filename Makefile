@@ -85,7 +85,7 @@ ci:
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci-bench
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-bench
 
 ci-flow: timing check_floorplan picture
 	$(PYTHON) scripts/check_timing.py $(PLACE_DIR)/timing.rpt signoff/pending

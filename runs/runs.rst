@@ -58,6 +58,26 @@ which no run has reached yet.
      - n/a
      - n/a
      - `Bench runs <bench.rst>`_
+   * - bench-3
+     - d3676ab
+     - testbench, 12 runs, all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench runs <bench.rst>`_
+   * - mutants-1
+     - e7b1d3a
+     - mutants, 30 + 20 drawn
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench runs <bench.rst>`_
    * - placed-1
      - 7e94461
      - detailed placement

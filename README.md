@@ -17,7 +17,7 @@ NAK loops (`doc/link_loops.rst`), integration notes and the design review table.
 
 ## Targets and results
 
-Figures are from commit 7e94461 (RTL of commit 0c2d46e), run `placed-1` and bench run `bench-2` in
+Figures are from commit 7e94461 (RTL of commit 0c2d46e), run `placed-1` and bench run `bench-3` (commit d3676ab) in
 [runs/](runs/runs.rst). The design is **not signed off**: it has been carried through detailed
 placement only.
 
@@ -27,14 +27,15 @@ placement only.
 | clk_fab setup at SS, placed | within about 5% (WNS >= -42 ps) | +72.0 ps | placed-1 |
 | pclk setup at SS, placed | met | +1113.0 ps | placed-1 |
 | placed hold at SS (ideal clocks) | met | +5.7 ps worst (clk_fab) | placed-1 |
-| outbound W throughput, 256-beat writes | 1000 beats per 1000 fabric cycles | 1000 | bench-2 workload |
-| inbound W throughput | 1000 | 1000 | bench-2 workload |
-| R throughput both ways, 256-beat reads | 1000 | 1000 and 1000 | bench-2 read_burst |
-| NAK to first replayed beat | within 10 link cycles | 9 worst, measured from the RX pins | bench-2 link_errors |
+| outbound W throughput, 256-beat writes | 1000 beats per 1000 fabric cycles | 1000 | bench-3 workload |
+| inbound W throughput | 1000 | 1000 | bench-3 workload |
+| R throughput both ways, 256-beat reads | 1000 | 1000 and 1000 | bench-3 read_burst |
+| NAK to first replayed beat | within 10 link cycles | 9 worst, measured from the RX pins | bench-3 link_errors |
 | placed cells | about 80,000 | 83,891 (74,575 synthesized, REMAP_DEPTH 64) | placed-1 |
 | starting utilization of the L | 63% | 63.5% | placed-1 |
 | SLVT share | at most 35% | 5.6% (placed) | placed-1 |
-| bench runs | all pass | 11 of 12 pass; backpressure fails | bench-2 |
+| bench runs | all pass | 12 of 12 pass | bench-3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), control passes | mutants-1 |
 | clock tree, routing, IR drop, DRC, LVS, hold buffers, offsets | see the specification | not run yet | |
 
 ## What is closed and what is open
@@ -45,10 +46,10 @@ testbench with 12 runs, constraints for `func` and `shift` with the skew schedul
 scan stitching and detailed placement with placed timing inside the targets.
 
 Open (each stands in `signoff/pending` where the sign-off checks it):
-- The backpressure run fails: with sparse far writes and an `m_axi_` slave that raises AWREADY only
-  with WVALID, one AW waited 257 cycles for its W data. It is not yet known whether the design or the
-  far-die model holds the data back.
-- Mutants are not in CI yet, because the bench does not pass every run. Coverage is not measured yet.
+- Mutants: 24 of 30 caught against a bar of 26; the control-logic draw passes. The survivors are
+  listed in `signoff/pending`. A directed check in the remap run (normal reads beside an outstanding
+  exclusive of another far ID) was added for two of them and did not catch them; why is not yet known.
+- Coverage is not measured yet (it joins CI at RTL freeze).
 - Clock tree, routing, GDS, the full sign-off, the project's scripts for scan shift, four-state reset,
   clock latency and offsets, hold-buffer area and IR drop, equivalence, and the hand-off views.
 - Make decides rebuilds by file dates, not by content.
@@ -59,7 +60,7 @@ Open (each stands in `signoff/pending` where the sign-off checks it):
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls it). It runs the sign-off's
-lock, design and bench checks, the flow from synthesis through placement with the floorplan and
+lock, design, bench and mutant checks, the flow from synthesis through placement with the floorplan and
 placed-timing checks, the early sign-off on the placed DEF, and the reference model's tests, and ends
 with a line counting the steps that passed and failed.
 
