@@ -51,8 +51,9 @@ cores): 24 of 30 caught over all modules (bar 26), and the control-logic draw pa
 
 - the exclusive tracker's far-ID compare, stuck at 1 in the write table (17) and inverted in the read
   table (26). The remap run now holds an exclusive read of far ID 0x805 and asks reads of 0x005 to pass
-  it; run by hand with mutant 26 it still passed, so either the exclusive is not outstanding at that
-  point or the check is too weak. Not yet diagnosed.
+  it. With the compare inverted in all eight tracker entries (a copy of the RTL, by hand) it fails as
+  it should, but the drawn mutants change a single entry, and the check fills only the first one.
+  Filling the tracker with eight held exclusives is the next step.
 - bit 0 of one remap entry's far ID (22), and deep slots of the slave port's write and read rings (23,
   27), which need more outstanding requests than the runs build up.
 - bit 6 of the R reserved share (10): the register refuses every value that sets it, so no test can

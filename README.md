@@ -48,7 +48,8 @@ scan stitching and detailed placement with placed timing inside the targets.
 Open (each stands in `signoff/pending` where the sign-off checks it):
 - Mutants: 24 of 30 caught against a bar of 26; the control-logic draw passes. The survivors are
   listed in `signoff/pending`. A directed check in the remap run (normal reads beside an outstanding
-  exclusive of another far ID) was added for two of them and did not catch them; why is not yet known.
+  exclusive of another far ID) catches the tracker compare inverted in every entry, but the drawn
+  mutants change one of the eight tracker entries, which the check does not fill.
 - Coverage is not measured yet (it joins CI at RTL freeze).
 - Clock tree, routing, GDS, the full sign-off, the project's scripts for scan shift, four-state reset,
   clock latency and offsets, hold-buffer area and IR drop, equivalence, and the hand-off views.
