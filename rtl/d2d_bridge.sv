@@ -269,6 +269,7 @@ module d2d_bridge
   logic [1:0] rx_local_nak;
   logic       rx_ctrl_request;
   logic                 acc_valid;
+  logic                 acc_window;
   logic [SLOT_BITS-1:0] acc_slot;
 
   // Replay buffer traffic
@@ -575,6 +576,7 @@ module d2d_bridge
     .evt_crc_error       (evt_crc_error),
     .evt_seq_error       (evt_seq_error),
     .acc_valid           (acc_valid),
+    .acc_window          (acc_window),
     .acc_slot            (acc_slot)
   );
 
@@ -583,6 +585,7 @@ module d2d_bridge
     .rst       (rst_link),
     .scan_en   (scan_en),
     .acc_valid (acc_valid),
+    .acc_window(acc_window),
     .acc_slot  (acc_slot),
     .li_valid  (li_valid),
     .li_type   (li_type),

@@ -49,6 +49,7 @@ module rx_checker
 
   // Accepted messages
   output logic                 acc_valid,
+  output logic                 acc_window,
   output logic [SLOT_BITS-1:0] acc_slot
 );
 
@@ -378,5 +379,9 @@ module rx_checker
   assign acc_select = check_q ? 2'd0 : release_index_q;
   assign acc_slot = slot_data[acc_select];
   assign acc_valid = (data_accept & slot_full[0]) | (release_q & link_up & slot_full[release_index_q]);
+
+  // Cycles in which a slot can be released, from registers alone, so that the
+  // unpacker's clock gate does not wait for the CRC check
+  assign acc_window = check_q | release_q;
 
 endmodule

@@ -7,6 +7,7 @@ module rx_unpacker
   input  logic                    scan_en,
 
   input  logic                    acc_valid,
+  input  logic                    acc_window,
   input  logic [SLOT_BITS-1:0]    acc_slot,
 
   output logic                    li_valid,
@@ -21,9 +22,11 @@ module rx_unpacker
     li_valid <= acc_valid & ~rst;
   end
 
+  // The gate opens in every cycle that can release a slot, so the message
+  // register may also take slots that fail the check. li_valid qualifies it.
   d2d_clock_gate u_message_gate (
     .clk      (clk_link),
-    .enable   (acc_valid | rst),
+    .enable   (acc_window | rst),
     .scan_en  (scan_en),
     .gated_clk(message_clk)
   );
