@@ -37,7 +37,8 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt

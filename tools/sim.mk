@@ -1,0 +1,73 @@
+# Simulation by Poppy: scan shift and the NAK loop on a netlist, unknown outputs after reset on the RTL
+
+BUILD ?= build/d2d_bridge
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+NETLIST ?= $(BUILD)/place/d2d_bridge.v
+SCAN_CHAINS ?= $(BUILD)/stitch/scan_chains.tsv
+SIM_DIR ?= $(BUILD)/sim
+SIM_THREADS ?= 4
+SHIFT_EDGES ?= 4096
+
+# Seed 3 is the bench's own link_errors run, and the other seeds widen the search for the worst loop
+NAK_SEEDS ?= 3 1003 2003 3003 4003
+
+SIM_TOOL := poppy sim --threads $(SIM_THREADS) --seed 1 --timescale 1ns/1ps -nospecify
+SIM_MEASURE := /usr/bin/time -f "%e s elapsed, %M kB peak"
+
+# Files of the design and the bench, as the sign-off reads them
+SIM_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SIM_MACROS := tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv
+
+# Cell models: the kit has RVT models only. The LVT and SLVT cells have the same functions, so
+# copies with the names changed are made in the build folder at run time.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS_RVT := $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+                   $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                   $(CELL_MODEL_DIR)/asap7sc7p5t_OA_RVT_TT_201020.v \
+                   $(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                   $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   $(CELL_MODEL_DIR)/empty.v
+CELL_MODELS_COPIED := $(SIM_DIR)/cells/asap7_L.v $(SIM_DIR)/cells/asap7_SL.v
+CELL_MODELS := $(CELL_MODELS_RVT) $(CELL_MODELS_COPIED)
+NETLIST_FILES := $(NETLIST) $(SIM_MACROS) $(CELL_MODELS)
+
+.PHONY: scan_shift reset_sim nak_netlist
+
+$(SIM_DIR)/cells/asap7_%.v: $(CELL_MODELS_RVT)
+	mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODELS_RVT) > $@
+
+# Scan shift, every chain in its own clock domain, all three roots at the shift rate
+scan_shift: $(CELL_MODELS_COPIED)
+	mkdir -p $(SIM_DIR)/scan_shift
+	$(SIM_MEASURE) -o $(SIM_DIR)/scan_shift/resources.txt \
+	  $(SIM_TOOL) --top scan_shift_tb -I tb/netlist tb/netlist/scan_shift_tb.sv $(NETLIST_FILES) \
+	  +shift_edges=$(SHIFT_EDGES) > $(SIM_DIR)/scan_shift/sim.log 2>&1; \
+	  status=$$?; test $$status -eq 0 || tail -5 $(SIM_DIR)/scan_shift/sim.log; cat $(SIM_DIR)/scan_shift/resources.txt; \
+	  $(PYTHON) scripts/check_scan_shift.py --chains $(SCAN_CHAINS) --netlist $(NETLIST) \
+	    --log $(SIM_DIR)/scan_shift/sim.log --exit-status $$status
+
+# Unknown control outputs after each reset, RTL in four states from an unknown start
+reset_sim:
+	mkdir -p $(SIM_DIR)/reset_sim
+	$(SIM_MEASURE) -o $(SIM_DIR)/reset_sim/resources.txt \
+	  $(SIM_TOOL) --top reset_x_tb -I tb/netlist tb/netlist/reset_x_tb.sv $(SIM_DESIGN_FILES) $(SIM_MACROS) \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(SIM_DIR)/reset_sim/sim.log 2>&1; \
+	  status=$$?; test $$status -eq 0 || tail -5 $(SIM_DIR)/reset_sim/sim.log; cat $(SIM_DIR)/reset_sim/resources.txt; \
+	  $(PYTHON) scripts/check_reset_x.py $(SIM_DIR)/reset_sim/sim.log --exit-status $$status
+
+# The bench's link_errors run on the netlist, one log per seed
+nak_netlist: $(CELL_MODELS_COPIED)
+	mkdir -p $(SIM_DIR)/nak_netlist
+	rm -f $(SIM_DIR)/nak_netlist/*.log $(SIM_DIR)/nak_netlist/status.txt
+	for seed in $(NAK_SEEDS); do \
+	  $(SIM_MEASURE) -o $(SIM_DIR)/nak_netlist/resources_$$seed.txt \
+	    $(SIM_TOOL) --top d2d_bridge_tb rtl/d2d_pkg.sv $(NETLIST_FILES) $(SIM_BENCH_FILES) \
+	    +test=link_errors +seed=$$seed > $(SIM_DIR)/nak_netlist/link_errors_$$seed.log 2>&1; \
+	  echo "seed $$seed exit $$?" >> $(SIM_DIR)/nak_netlist/status.txt; \
+	  cat $(SIM_DIR)/nak_netlist/resources_$$seed.txt; \
+	done
+	$(PYTHON) scripts/check_nak_loop.py --status $(SIM_DIR)/nak_netlist/status.txt \
+	  $(foreach seed,$(NAK_SEEDS),$(SIM_DIR)/nak_netlist/link_errors_$(seed).log)
