@@ -5,6 +5,7 @@ SDC_FUNC ?= constraints/d2d_bridge.func.sdc
 SDC_SHIFT ?= constraints/d2d_bridge.shift.sdc
 RTL_FILES ?= rtl/d2d_pkg.sv $(filter-out rtl/d2d_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= /opt/eda/bin/python3
 
 -include model/model.mk
 include tools/tools.mk
@@ -16,12 +17,39 @@ PDN_DIR := $(BUILD)/pdn
 GLOBAL_DIR := $(BUILD)/global_place
 STITCH_DIR := $(BUILD)/stitch
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+GROUTE_DIR := $(BUILD)/global_route
+ROUTE_DIR := $(BUILD)/route
+ECO_DIR := $(BUILD)/eco
+FINAL_DIR := $(BUILD)/final
 
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.tcl)
-FLOW_SCRIPTS := flow/settings.tcl flow/clock_root.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/clock_root.tcl flow/read_design.tcl
 LAYOUT_ENV = NETLIST=$(SYNTH_DIR)/d2d_bridge.v SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
 
-.PHONY: synth floorplan scan_swap pdn global_place stitch place picture timing check_floorplan clean
+# The project's own checks read the routed block: its database, extracted wires and netlist
+IN_DB := $(ECO_DIR)/d2d_bridge.odb
+SPEF_SS := $(FINAL_DIR)/d2d_bridge.spef
+SPEF_FF := $(FINAL_DIR)/d2d_bridge.spef
+NETLIST := $(FINAL_DIR)/d2d_bridge.v
+include flow/layout_checks.mk
+include tools/sim.mk
+
+# A stage is redone when the content of an input changes, not its date: each input is
+# represented by a hash file that is rewritten only when the hash changes
+STAMPS := $(BUILD)/stamps
+content = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: synth floorplan scan_swap pdn global_place stitch place cts global_route route eco final gds
+.PHONY: picture picture_placed timing routed_timing check_floorplan check_routed clean
 synth: $(SYNTH_DIR)/d2d_bridge.v
 floorplan: $(FLOORPLAN_DIR)/d2d_bridge.def
 scan_swap: $(SCAN_DIR)/d2d_bridge.def
@@ -29,54 +57,101 @@ pdn: $(PDN_DIR)/d2d_bridge.def
 global_place: $(GLOBAL_DIR)/d2d_bridge.def
 stitch: $(STITCH_DIR)/d2d_bridge.def
 place: $(PLACE_DIR)/d2d_bridge.def
-picture: $(BUILD)/d2d_bridge_placed.png
+cts: $(CTS_DIR)/d2d_bridge.def
+global_route: $(GROUTE_DIR)/d2d_bridge.def
+route: $(ROUTE_DIR)/d2d_bridge.def
+eco: $(ECO_DIR)/d2d_bridge.def
+final: $(FINAL_DIR)/d2d_bridge.spef
+gds: $(FINAL_DIR)/d2d_bridge.gds
+picture: $(BUILD)/d2d_bridge_routed.png
+picture_placed: $(BUILD)/d2d_bridge_placed.png
 timing: $(PLACE_DIR)/timing.rpt
+routed_timing: $(FINAL_DIR)/timing.rpt
 
-$(SYNTH_DIR)/d2d_bridge.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/d2d_bridge.v: $(call content,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
 	$(call run_synthesis,$(SYNTH_DIR))
 
-$(FLOORPLAN_DIR)/d2d_bridge.def: $(SYNTH_DIR)/d2d_bridge.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(FLOORPLAN_DIR)/d2d_bridge.def: $(call content,$(SYNTH_DIR)/d2d_bridge.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/floorplan.tcl,$(FLOORPLAN_DIR),$(LAYOUT_ENV))
 
-$(SCAN_DIR)/d2d_bridge.def: $(FLOORPLAN_DIR)/d2d_bridge.def flow/scan_swap.tcl $(FLOW_SCRIPTS)
+$(SCAN_DIR)/d2d_bridge.def: $(call content,$(FLOORPLAN_DIR)/d2d_bridge.def flow/scan_swap.tcl $(FLOW_SCRIPTS))
 	$(call run_layout,flow/scan_swap.tcl,$(SCAN_DIR),$(LAYOUT_ENV) IN_DB=$(FLOORPLAN_DIR)/d2d_bridge.odb)
 
-$(PDN_DIR)/d2d_bridge.def: $(SCAN_DIR)/d2d_bridge.def flow/pdn.tcl $(FLOW_SCRIPTS)
+$(PDN_DIR)/d2d_bridge.def: $(call content,$(SCAN_DIR)/d2d_bridge.def flow/pdn.tcl $(FLOW_SCRIPTS))
 	$(call run_layout,flow/pdn.tcl,$(PDN_DIR),$(LAYOUT_ENV) IN_DB=$(SCAN_DIR)/d2d_bridge.odb)
 
-$(GLOBAL_DIR)/d2d_bridge.def: $(PDN_DIR)/d2d_bridge.def flow/global_place.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(GLOBAL_DIR)/d2d_bridge.def: $(call content,$(PDN_DIR)/d2d_bridge.def flow/global_place.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/global_place.tcl,$(GLOBAL_DIR),$(LAYOUT_ENV) IN_DB=$(PDN_DIR)/d2d_bridge.odb)
 
-$(STITCH_DIR)/d2d_bridge.def: $(GLOBAL_DIR)/d2d_bridge.def flow/scan_stitch.tcl $(FLOW_SCRIPTS) constraints/scan_chains.tcl
+$(STITCH_DIR)/d2d_bridge.def: $(call content,$(GLOBAL_DIR)/d2d_bridge.def flow/scan_stitch.tcl $(FLOW_SCRIPTS) constraints/scan_chains.tcl)
 	$(call run_layout,flow/scan_stitch.tcl,$(STITCH_DIR),$(LAYOUT_ENV) IN_DB=$(GLOBAL_DIR)/d2d_bridge.odb)
 
-$(PLACE_DIR)/d2d_bridge.def: $(STITCH_DIR)/d2d_bridge.def flow/detail_place.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(PLACE_DIR)/d2d_bridge.def: $(call content,$(STITCH_DIR)/d2d_bridge.def flow/detail_place.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/detail_place.tcl,$(PLACE_DIR),$(LAYOUT_ENV) IN_DB=$(STITCH_DIR)/d2d_bridge.odb)
 
-$(PLACE_DIR)/timing.rpt: $(PLACE_DIR)/d2d_bridge.def flow/timing.tcl $(SDC_FILES)
-	$(call run_layout,flow/timing.tcl,$(PLACE_DIR)/timing,$(LAYOUT_ENV) IN_DB=$(PLACE_DIR)/d2d_bridge.odb)
+$(CTS_DIR)/d2d_bridge.def: $(call content,$(PLACE_DIR)/d2d_bridge.def flow/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/cts.tcl,$(CTS_DIR),$(LAYOUT_ENV) IN_DB=$(PLACE_DIR)/d2d_bridge.odb)
+
+$(GROUTE_DIR)/d2d_bridge.def: $(call content,$(CTS_DIR)/d2d_bridge.def flow/global_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/global_route.tcl,$(GROUTE_DIR),$(LAYOUT_ENV) IN_DB=$(CTS_DIR)/d2d_bridge.odb)
+
+$(ROUTE_DIR)/d2d_bridge.def: $(call content,$(GROUTE_DIR)/d2d_bridge.def flow/detail_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/detail_route.tcl,$(ROUTE_DIR),$(LAYOUT_ENV) IN_DB=$(GROUTE_DIR)/d2d_bridge.odb)
+
+$(ECO_DIR)/d2d_bridge.def: $(call content,$(ROUTE_DIR)/d2d_bridge.def flow/eco.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/eco.tcl,$(ECO_DIR),$(LAYOUT_ENV) IN_DB=$(ROUTE_DIR)/d2d_bridge.odb)
+
+$(FINAL_DIR)/d2d_bridge.spef: $(call content,$(ECO_DIR)/d2d_bridge.def flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/final.tcl,$(FINAL_DIR),$(LAYOUT_ENV) IN_DB=$(ECO_DIR)/d2d_bridge.odb)
+
+$(FINAL_DIR)/d2d_bridge.gds: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/gds_merge.py)
+	$(call run_gds_merge,$(FINAL_DIR)/d2d_bridge.def,$@)
+
+$(PLACE_DIR)/timing.rpt: $(call content,$(PLACE_DIR)/d2d_bridge.def flow/timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/timing.tcl,$(PLACE_DIR)/timing,$(LAYOUT_ENV) IN_DB=$(PLACE_DIR)/d2d_bridge.odb CLOCK_TREE_BUILT=0)
 	cp $(PLACE_DIR)/timing/timing.rpt $@
 
-$(BUILD)/d2d_bridge_placed.png: $(PLACE_DIR)/d2d_bridge.def flow/picture.tcl
+$(FINAL_DIR)/timing.rpt: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/timing.tcl flow/check_routed.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/timing.tcl,$(FINAL_DIR)/timing,$(LAYOUT_ENV) IN_DB=$(ECO_DIR)/d2d_bridge.odb SPEF=$(FINAL_DIR)/d2d_bridge.spef)
+	$(call run_layout,flow/check_routed.tcl,$(FINAL_DIR)/checks,$(LAYOUT_ENV) IN_DB=$(ECO_DIR)/d2d_bridge.odb DRC_REPORT=$(ECO_DIR)/drc.rpt)
+	cp $(FINAL_DIR)/timing/timing.rpt $@
+
+$(BUILD)/d2d_bridge_placed.png: $(call content,$(PLACE_DIR)/d2d_bridge.def flow/picture.tcl)
 	$(call run_picture,$(PLACE_DIR)/d2d_bridge.def,$@)
+
+$(BUILD)/d2d_bridge_routed.png: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/picture.tcl)
+	$(call run_picture,$(FINAL_DIR)/d2d_bridge.def,$@)
 
 check_floorplan: $(PLACE_DIR)/d2d_bridge.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/d2d_bridge.def --floorplan-def $(SCAN_DIR)/d2d_bridge.def \
 	  --settings flow/settings.tcl --chains $(STITCH_DIR)/scan_chains.tsv
 
+check_routed: $(FINAL_DIR)/timing.rpt
+	$(PYTHON) scripts/check_timing.py --stage routed $(FINAL_DIR)/timing.rpt signoff/pending
+	$(PYTHON) scripts/check_routed.py $(FINAL_DIR)/checks/routed_checks.tsv $(FINAL_DIR)/checks/stage.log signoff/pending
+
 clean:
 	rm -rf $(BUILD)
 
-# Continuous integration: bench checks, the flow through placement, early sign-off and the model tests.
-# Each step is run, its result is written down, and the last line counts them.
+# GDS merge of a routed DEF with the kit's cell layouts
+define run_gds_merge
+	$(MEASURE) -o $(2).resources.txt $(KLAYOUT_PYTHON) flow/gds_merge.py $(1) $(2) > $(2).log 2>&1 \
+	  || (tail -20 $(2).log; exit 1)
+	cat $(2).log $(2).resources.txt
+endef
+
+# Continuous integration: bench checks, the flow through detailed routing with its checks, early
+# sign-off on the placement, the project's simulations on the routed netlist, equivalence and the
+# model tests. Each step is run, its result is written down, and the last line counts them.
 SIGNOFF := signoff run signoff/d2d_bridge.toml -j 8
 CI_DIR := $(BUILD)/ci
+CI_STEPS := ci-bench ci-flow ci-early ci-sim ci-equivalence ci-model
 
-.PHONY: ci ci-bench ci-flow ci-early ci-model
+.PHONY: ci $(CI_STEPS)
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/results.txt
-	@for step in ci-bench ci-flow ci-early ci-model; do \
+	@for step in $(CI_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "passed $$step" >> $(CI_DIR)/results.txt; \
 	  else echo "failed $$step" >> $(CI_DIR)/results.txt; fi; \
 	done
@@ -85,13 +160,41 @@ ci:
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
-ci-flow: timing check_floorplan picture
-	$(PYTHON) scripts/check_timing.py $(PLACE_DIR)/timing.rpt signoff/pending
+ci-flow: check_floorplan check_routed check_layout gds picture
 
 ci-early: $(PLACE_DIR)/d2d_bridge.def
 	$(SIGNOFF) --early $(PLACE_DIR)/d2d_bridge.def --out build/signoff/ci-early
 
+ci-sim: final
+	$(MAKE) --no-print-directory scan_shift
+	$(MAKE) --no-print-directory nak_netlist
+	$(MAKE) --no-print-directory reset_sim
+
+ci-equivalence: final
+	$(MAKE) --no-print-directory equivalence
+
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
+
+# Sign-off: a clean rebuild from the committed files, the whole sign-off, then the project's own checks
+SIGNOFF_DIR := build/signoff/d2d_bridge
+
+.PHONY: signoff signoff-run project-checks
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds picture
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory project-checks
+
+signoff-run:
+	$(SIGNOFF) --out $(SIGNOFF_DIR) --record
+
+project-checks: final
+	$(MAKE) --no-print-directory check_routed
+	$(MAKE) --no-print-directory check_layout
+	$(MAKE) --no-print-directory scan_shift
+	$(MAKE) --no-print-directory reset_sim
+	$(MAKE) --no-print-directory nak_netlist
+	$(MAKE) --no-print-directory equivalence

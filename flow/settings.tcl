@@ -16,6 +16,14 @@ foreach vt {L R SL} {
                       $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
                       $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
+set fast_libs {}
+foreach vt {L R SL} {
+    lappend fast_libs $lib_dir/asap7sc7p5t_AO_${vt}VT_FF_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_FF_nldm_220122.lib.gz \
+                      $lib_dir/asap7sc7p5t_OA_${vt}VT_FF_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_FF_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+}
 set macro_libs [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib]
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -65,3 +73,37 @@ set scan_chain_count 16
 
 # Placement
 set place_density 0.70
+
+# Clock tree: LVT buffers, the wire estimate on M5, and a skew bound that leaves room for the
+# schedule's offsets within the specification's 60 ps
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_sink_slew 50
+
+# Skew schedule buffers, added one at a time while a group stands more than the tolerance short
+set skew_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set skew_max_buffers 8
+set skew_step_tolerance 6
+
+# Repair after the tree, in ps; hold may use the kit's delay cells
+set cts_setup_margin 5
+set cts_hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing: repair margins on global routes in ps, the router's share of each layer kept free,
+# and a wall-time bound on detailed routing in s
+set route_setup_margin 5
+set route_hold_margin 5
+set route_layer_adjustment 0.25
+set route_time_limit 3600
+
+# Fillers and decaps, the largest first, in every threshold voltage, since a gap takes its neighbours' flavour
+set filler_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$vt }
+}
+
+# ECO on the routed database, margins in ps
+set eco_setup_margin 3
+set eco_hold_margin 3

@@ -1,19 +1,19 @@
-# Placed timing at the slow corner: slack by clock and the worst paths
+# Timing by clock group and check, the threshold-voltage share and the worst paths
 
-source [file dirname [info script]]/settings.tcl
-set out_dir $::env(STAGE_DIR)
+source [file dirname [info script]]/read_design.tcl
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
-read_db $::env(IN_DB)
-read_sdc $::env(SDC_FUNC)
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+# Extracted wires once routed, else the placement's estimate
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    set wires "extracted wires"
+} else {
+    estimate_parasitics -placement
+    set wires "placement estimate"
+}
+set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks with the skew schedule as latency"}]
 
 set report [open $out_dir/timing.rpt w]
-puts $report "# Placed timing, SS, functional mode, ideal clocks with the skew schedule as latency"
+puts $report "# Timing, functional mode, setup at SS and hold at FF and SS, $clocks, $wires"
 puts $report "# group\tcheck\tWNS_ps\tTNS_ps\tfailing_endpoints"
 foreach group {clk_link clk_fab pclk {path delay}} {
     foreach check {max min} {
@@ -40,7 +40,7 @@ set flavours {L 0 R 0 SL 0}
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match TAPCELL* $master] || ![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} continue
     dict incr flavours $flavour
     incr cells
 }

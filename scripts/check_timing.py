@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Fail on negative placed slack that signoff/pending does not list."""
+"""Fail on negative slack of a stage's timing report that signoff/pending does not list."""
+import argparse
 import sys
 
 GROUPS = {"clk_link", "clk_fab", "pclk", "path_delay"}
@@ -16,7 +17,7 @@ def pending_keys(path):
     return keys
 
 
-def main(report, pending):
+def main(report, pending, stage):
     listed = pending_keys(pending)
     seen = set()
     misses = []
@@ -32,7 +33,7 @@ def main(report, pending):
             group, check, wns, tns, failing = fields
             seen.add((group, check))
             if float(wns) < 0 or int(failing) > 0:
-                key = f"placed_timing:{group}:{check}"
+                key = f"{stage}_timing:{group}:{check}"
                 state = "listed" if key in listed else "FAIL"
                 print(f"{state} {key}: WNS {wns} ps, TNS {tns} ps, {failing} endpoints")
                 if key not in listed:
@@ -48,7 +49,9 @@ def main(report, pending):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        print("usage: check_timing.py TIMING_REPORT PENDING")
-        sys.exit(2)
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
+    parser.add_argument("report")
+    parser.add_argument("pending")
+    arguments = parser.parse_args()
+    sys.exit(main(arguments.report, arguments.pending, arguments.stage))
