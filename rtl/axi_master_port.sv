@@ -426,8 +426,12 @@ module axi_master_port
     .gated_clk(w_skid_clk)
   );
 
+  // WLAST alone is reset, so that it is never unknown while WVALID is low
   always_ff @(posedge w_main_clk) begin
     w_main <= w_skid_valid ? w_skid : w_in;
+    if (rst) begin
+      w_main[W_LAST_BIT] <= 1'b0;
+    end
   end
 
   always_ff @(posedge w_skid_clk) begin

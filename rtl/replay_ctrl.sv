@@ -65,6 +65,7 @@ module replay_ctrl
   logic [1:0]          nak_seen_q;
   logic [SEQ_BITS-1:0] ack_next_q;
   logic                ack_pending_q;
+  logic                nak_pending_q;
 
   assign control_flit = rx_ctrl_valid & ((rx_ctrl_type == FLIT_DATA) | (rx_ctrl_type == FLIT_CTRL));
   assign nak_new = control_flit & (rx_far_nak != nak_seen_q);
@@ -91,8 +92,10 @@ module replay_ctrl
   always_ff @(posedge clk_link) begin
     if (rst | init_start) begin
       ack_pending_q <= 1'b0;
+      nak_pending_q <= 1'b0;
     end else begin
       ack_pending_q <= control_flit;
+      nak_pending_q <= nak_new;
     end
   end
 
@@ -104,14 +107,16 @@ module replay_ctrl
   logic                timeout_rewind;
   logic                rewind;
   logic                ack_apply;
+  logic [SEQ_BITS-1:0] rewind_start;
 
-  // A NAK from the far side takes the cycle, and a waiting ACK is retired in the next one.
+  // A NAK is acted on in the cycle after its flit, together with the ACK that the same flit
+  // carries, so that the replay starts at the first flit that the far side has not taken.
   assign timeout_rewind = timeout_fire_q & ~ack_pending_q;
-  assign rewind = nak_new | timeout_rewind;
-  assign ack_apply = ack_pending_q & ~nak_new;
+  assign rewind = nak_pending_q | timeout_rewind;
+  assign ack_apply = ack_pending_q;
 
-  assign send_ready = rewind ? (oldest_q != complete_q) : (send_q != complete_q);
-  assign send_slot = rewind ? oldest_q[4:0] : send_q[4:0];
+  assign send_ready = rewind ? (rewind_start != complete_q) : (send_q != complete_q);
+  assign send_slot = rewind ? rewind_start[4:0] : send_q[4:0];
   assign oldest_seq = oldest_q;
 
   // ACK retire
@@ -135,6 +140,9 @@ module replay_ctrl
   assign behind_stay = (ack_to_send != '0) & ~ack_to_send[SEQ_BITS-1];
   assign behind_take = (ack_to_send[SEQ_BITS-1:1] != '0) & ~ack_to_send[SEQ_BITS-1];
   assign send_behind = send_take ? behind_take : behind_stay;
+
+  // Replay start once the NAK's own ACK is counted
+  assign rewind_start = (nak_pending_q & ack_in_window) ? ack_next_q : oldest_q;
 
   logic oldest_clk;
 
@@ -174,7 +182,7 @@ module replay_ctrl
     if (rst | init_start) begin
       send_q <= '0;
     end else if (rewind) begin
-      send_q <= send_take ? oldest_q + 1'b1 : oldest_q;
+      send_q <= send_take ? rewind_start + 1'b1 : rewind_start;
     end else if (ack_progress & send_behind) begin
       send_q <= ack_next_q;
     end else if (send_take) begin
