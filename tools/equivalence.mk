@@ -1,0 +1,36 @@
+# Equivalence of a netlist of the flow with the RTL, by eqcheck: make equivalence NETLIST=...
+#
+# The reference is the RTL as gatesyn writes it for a check, and the stages of the synthesis
+# run guide the search. scan_out leaves both designs, since the RTL ties it low until the
+# chains are stitched. eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the resolved folder with every input copied one level below it.
+
+EQCHECK := eqcheck
+NETLIST ?= $(BUILD)/final/d2d_bridge.v
+EQUIVALENCE_REF := $(BUILD)/equivalence/reference/d2d_bridge.ref.v
+EQUIVALENCE_DIR ?= $(BUILD)/equivalence/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
+EQUIVALENCE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIVALENCE_REF_LIBS := $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(EQUIVALENCE_LIB_DIR)/fakeregfile_128x64.lib $(EQUIVALENCE_LIB_DIR)/fakeregfile_64x64.lib
+
+.PHONY: equivalence
+equivalence: $(EQUIVALENCE_REF) $(SYNTH_DIR)/d2d_bridge.v $(NETLIST) tools/equivalence.yaml tools/remove_ports.py
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	cp $(EQUIVALENCE_REF) $(EQUIVALENCE_REF).boxes $(EQUIVALENCE_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	$(PYTHON) tools/remove_ports.py --top d2d_bridge --port scan_out $(NETLIST) $(EQUIVALENCE_DIR)/in/d2d_bridge.v
+	sed -e 's|@LIB_DIR@|$(EQUIVALENCE_LIB_DIR)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml \
+	  > $(EQUIVALENCE_DIR)/job.yaml
+	cd "$$(readlink -f $(EQUIVALENCE_DIR))" && { \
+	  $(MEASURE) -o resources.txt $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out || tail -20 eqcheck.out; \
+	  grep -o '"compare_points_compared": *[0-9]*' report.json || true; \
+	  cat resources.txt; exit $$status; }
+
+# Reference: the clock gate cell and the macros stay cells of their Liberty, so the macros are
+# compared at their pins
+$(EQUIVALENCE_REF): $(call content,$(RTL_FILES) tools/equivalence.mk)
+	mkdir -p $(dir $@)
+	$(SYNTH) ref --top d2d_bridge $(addprefix --lib ,$(EQUIVALENCE_REF_LIBS)) --remove-port scan_out \
+	  --findings $@.findings --threads $(THREADS) -o $@ $(RTL_FILES) > $@.log 2>&1 || (cat $@.log; exit 1)

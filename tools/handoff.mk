@@ -1,0 +1,23 @@
+# Hand-off views by laypnr from a routed database: make handoff IN_DB=...
+#
+# Each corner's timing model is written in a session of its own, SS first, since the SS session
+# also writes the SPEF that the FF session reads.
+
+IN_DB ?= $(BUILD)/eco/d2d_bridge.odb
+HANDOFF_DIR ?= $(BUILD)/handoff
+SDC_HANDOFF ?= constraints/d2d_bridge.handoff.sdc
+HANDOFF_ENV = $(LAYOUT_ENV) IN_DB=$(IN_DB) SDC_HANDOFF=$(SDC_HANDOFF) VIEW_DIR=$(HANDOFF_DIR)
+HANDOFF_INPUTS := $(call content,$(IN_DB) flow/handoff.tcl flow/settings.tcl $(SDC_HANDOFF) $(SDC_FILES))
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(HANDOFF_DIR)/d2d_bridge_ff.lib $(FINAL_DIR)/d2d_bridge.gds
+	cp $(FINAL_DIR)/d2d_bridge.gds $(HANDOFF_DIR)/d2d_bridge.gds
+	ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/d2d_bridge_ss.lib: $(HANDOFF_INPUTS)
+	$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/ss,$(HANDOFF_ENV) CORNER=ss)
+	grep '^handoff:' $(HANDOFF_DIR)/ss/stage.log
+
+$(HANDOFF_DIR)/d2d_bridge_ff.lib: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(HANDOFF_INPUTS)
+	$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/ff,$(HANDOFF_ENV) CORNER=ff)
+	grep '^handoff:' $(HANDOFF_DIR)/ff/stage.log
