@@ -27,13 +27,6 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.tcl)
 FLOW_SCRIPTS := flow/settings.tcl flow/clock_root.tcl flow/read_design.tcl
 LAYOUT_ENV = NETLIST=$(SYNTH_DIR)/d2d_bridge.v SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
 
-# The project's own checks read the routed block: its database, extracted wires and netlist
-IN_DB := $(ECO_DIR)/d2d_bridge.odb
-SPEF_SS := $(FINAL_DIR)/d2d_bridge.spef
-SPEF_FF := $(FINAL_DIR)/d2d_bridge.spef
-NETLIST := $(FINAL_DIR)/d2d_bridge.v
-include flow/layout_checks.mk
-include tools/sim.mk
 
 # A stage is redone when the content of an input changes, not its date: each input is
 # represented by a hash file that is rewritten only when the hash changes
@@ -48,7 +41,19 @@ $(STAMPS)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan scan_swap pdn global_place stitch place cts global_route route eco final gds
+# The project's own checks read the routed block: its database, extracted wires and netlist
+IN_DB := $(ECO_DIR)/d2d_bridge.odb
+SPEF_SS := $(FINAL_DIR)/d2d_bridge.spef
+SPEF_FF := $(FINAL_DIR)/d2d_bridge.spef
+NETLIST := $(FINAL_DIR)/d2d_bridge.v
+include flow/layout_checks.mk
+include tools/sim.mk
+include tools/equivalence.mk
+include tools/handoff.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all synth floorplan scan_swap pdn global_place stitch place cts global_route route eco final gds
+all: gds picture handoff
 .PHONY: picture picture_placed timing routed_timing check_floorplan check_routed clean
 synth: $(SYNTH_DIR)/d2d_bridge.v
 floorplan: $(FLOORPLAN_DIR)/d2d_bridge.def
@@ -103,6 +108,10 @@ $(ECO_DIR)/d2d_bridge.def: $(call content,$(ROUTE_DIR)/d2d_bridge.def flow/eco.t
 
 $(FINAL_DIR)/d2d_bridge.spef: $(call content,$(ECO_DIR)/d2d_bridge.def flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/final.tcl,$(FINAL_DIR),$(LAYOUT_ENV) IN_DB=$(ECO_DIR)/d2d_bridge.odb)
+
+# Files that a stage writes beside its target
+$(FINAL_DIR)/d2d_bridge.v: $(FINAL_DIR)/d2d_bridge.spef ;
+$(ECO_DIR)/d2d_bridge.odb: $(ECO_DIR)/d2d_bridge.def ;
 
 $(FINAL_DIR)/d2d_bridge.gds: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/gds_merge.py)
 	$(call run_gds_merge,$(FINAL_DIR)/d2d_bridge.def,$@)

@@ -7,7 +7,11 @@ set axi_inputs [get_ports -filter "direction == input" {s_axi_* m_axi_*}]
 set axi_outputs [get_ports -filter "direction == output" {s_axi_* m_axi_*}]
 set apb_inputs [get_ports -filter "direction == input" {apb_*}]
 set apb_outputs [get_ports -filter "direction == output" {apb_*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views leave input drivers to the top, because a timing model counts the
+# driving cell into every arc from an input
+if {![info exists ::port_drivers] || $::port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 $phy_outputs
 set_load 8 [concat $axi_outputs $apb_outputs [get_ports {scan_out*}]]
 

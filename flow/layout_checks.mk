@@ -12,7 +12,7 @@ LAYOUT_REPORTS = $(foreach corner,ss ff,$(addprefix $(LAYOUT_REPORT_DIR)/$(corne
 layout_report: $(LAYOUT_REPORTS)
 
 $(LAYOUT_REPORT_DIR)/%/clock.tsv $(LAYOUT_REPORT_DIR)/%/hold_buffers.tsv $(LAYOUT_REPORT_DIR)/%/cells.tsv: \
-  $(IN_DB) $(SPEF_SS) $(SPEF_FF) flow/layout_report.tcl flow/settings.tcl $(SDC_FILES)
+  $(call content,$(IN_DB) $(SPEF_SS) $(SPEF_FF) flow/layout_report.tcl flow/settings.tcl $(SDC_FILES))
 	rm -f $(LAYOUT_REPORT_DIR)/$*/*.tsv
 	$(call run_layout,flow/layout_report.tcl,$(LAYOUT_REPORT_DIR)/$*,$(LAYOUT_ENV) IN_DB=$(IN_DB) CORNER=$* \
 	  SPEF_SS=$(SPEF_SS) SPEF_FF=$(SPEF_FF) PARASITICS=$(PARASITICS))

@@ -1,0 +1,86 @@
+# Hand-off views of the routed block. The SS session writes the abstract LEF, netlist, SDC, SPEF
+# and the SS timing model; the FF session writes the FF timing model alone.
+
+source [file dirname [info script]]/settings.tcl
+set view_dir $::env(VIEW_DIR)
+set corner $::env(CORNER)
+file mkdir $view_dir
+
+# One corner a session: with both loaded, the FF model takes clock-to-output delays from SS
+switch $corner {
+    ss { set corner_libs $slow_libs }
+    ff { set corner_libs $fast_libs }
+    default { error "CORNER is ss or ff, not $corner" }
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat $corner_libs $macro_libs] { read_liberty $lib }
+read_db $::env(IN_DB)
+
+# The skew schedule picks its column by the sign-off's corner variable, and applies it only
+# before the tree is built
+if {$corner eq "ff"} { set ::env(SIGNOFF_CORNER) FF }
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLOCK_TREE_BUILT) : 1}]
+read_sdc $::env(SDC_HANDOFF)
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Routed signal nets
+set routed 0
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted } else { incr routed }
+}
+
+# Extracted wires once routed: the SS session extracts, and the FF session reads its SPEF
+set spef $view_dir/d2d_bridge.spef
+if {$routed == 0} {
+    puts "handoff: $corner SPEF skipped, no signal net is routed; the model uses the placement estimate"
+    file delete $spef
+    estimate_parasitics -placement
+} elseif {$unrouted > 0} {
+    error "handoff: $unrouted of [expr {$routed + $unrouted}] signal nets have no wires"
+} elseif {$corner eq "ss"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+} else {
+    read_spef $spef
+}
+
+proc overlaps_a_row {box} {
+    foreach row [[ord::get_db_block] getRows] {
+        set rows [$row getBBox]
+        if {[$box xMin] < [$rows xMax] && [$rows xMin] < [$box xMax]
+            && [$box yMin] < [$rows yMax] && [$rows yMin] < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+if {$corner eq "ss"} {
+    # The notch belongs to the top, which places the PHY there and wires it to the TX and RX pins
+    # on the notch edges. Its layer blockages, which cover no row, are left out of the abstract.
+    set notch_blockages 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {![overlaps_a_row [$obstruction getBBox]]} {
+            odb::dbObstruction_destroy $obstruction
+            incr notch_blockages
+        }
+    }
+    puts "handoff: $notch_blockages layer blockages of the notch left out of the abstract"
+    write_abstract_lef $view_dir/d2d_bridge.lef
+    write_verilog $view_dir/d2d_bridge.v
+    write_sdc $view_dir/d2d_bridge.sdc
+}
+# The top applies its own on-chip variation to the block's arcs, so the model carries none
+unset_timing_derate
+write_timing_model -library_name d2d_bridge_$corner -cell_name d2d_bridge $view_dir/d2d_bridge_$corner.lib
+
+report_worst_slack -max
+report_worst_slack -min
+puts "handoff: $corner views of [file tail $::env(IN_DB)], $routed routed signal nets, clock tree [expr {$::clock_tree_built ? "built" : "ideal"}]"
