@@ -34,6 +34,7 @@ module d2d_bridge_tb;
   logic rst_fab_n = 0;
   logic presetn = 0;
   logic fab_hold = 1;
+  logic test_mode = 0;
 
   // PHY ports
   logic tx_valid;
@@ -246,7 +247,7 @@ module d2d_bridge_tb;
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(16'h0),
     .scan_out(scan_out)
   );
@@ -867,6 +868,7 @@ module d2d_bridge_tb;
   // Corrupted and lost flits, replay by NAK and by timeout, corrupted INIT
   task automatic run_link_errors();
     int replays_before;
+    int seen;
     int waited;
     int delta;
     logic [31:0] crc_before;
@@ -918,6 +920,28 @@ module d2d_bridge_tb;
     end
     quiesce(20000, "replay timeout");
     expect_count(REG_TIMEOUT_REPLAYS, 1, 1000, "TIMEOUT_REPLAYS");
+
+    // Every flit toward the DUT lost for a little longer than the replay timeout during long
+    // local writes. The first ACK after the loss then arrives while the timeout replay runs and
+    // acknowledges flits that the replay has not reached yet.
+    apb_write(REG_REPLAY_TIMEOUT, 32'd64, 4'hF, 0);
+    link_cycles(300);
+    for (int i = 0; i < 3; i++) begin
+      replays_before = u_monitor.replays_seen;
+      seen = u_monitor.flits_seen[FLIT_DATA];
+      traffic(2, 0, 63, 63, 100);
+      waited = 0;
+      while (u_monitor.flits_seen[FLIT_DATA] < seen + 8 && waited < 2000) begin
+        link_cycles(1);
+        waited++;
+      end
+      u_down.set.random_drop_percent = 100;
+      link_cycles(72 + 12 * i);
+      u_down.set.random_drop_percent = 0;
+      quiesce(20000, "ACK loss during long writes");
+      if (u_monitor.replays_seen == replays_before)
+        bench_fail($sformatf("link_errors: no flit was replayed after an ACK loss of %0d link cycles", 72 + 12 * i));
+    end
     apb_write(REG_REPLAY_TIMEOUT, 32'd512, 4'hF, 0);
 
     // Corrupted INIT flits on a restart of the far die
@@ -1000,6 +1024,144 @@ module d2d_bridge_tb;
     u_master.set.gen_id_count = count;
     u_far.set.gen_id_count = count;
   endfunction
+
+  // Requests outstanding at m_axi_, table 0 writes and 1 reads
+  task automatic wait_outstanding(int table_index, int count, int limit_cycles, string what);
+    int waited;
+    waited = 0;
+    while (u_slave.outstanding[table_index] != count && waited < limit_cycles) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (u_slave.outstanding[table_index] != count)
+      bench_fail($sformatf("remap: %s: %0d %s outstanding at m_axi_, expected %0d", what,
+                           u_slave.outstanding[table_index], table_index == 0 ? "writes" : "reads", count));
+  endtask
+
+  // One single-beat request of the far die with the given far ID
+  task automatic far_single(logic [11:0] id, bit write);
+    u_far.set.gen_id_base = int'(id);
+    u_far.set.gen_id_count = 1;
+    traffic(0, 1, 0, 0, write ? 100 : 0);
+  endtask
+
+  // Fill one remap table with distinct far IDs, let the requests of one half complete, then send
+  // the far IDs of the other half again. Each must hit its held entry and keep its local ID.
+  task automatic table_hits(int table_index, int kept, int base);
+    int half;
+    int shared_before;
+    string what;
+    half = TABLE_DEPTH / 2;
+    what = $sformatf("%s table, hits on the %s half", table_index == 0 ? "write" : "read",
+                     kept == 0 ? "lower" : "upper");
+    if (table_index == 0)
+      u_slave.set.hold_b = 1;
+    else
+      u_slave.set.hold_r = 1;
+    u_far.set.gen_id_sequential = 1;
+    u_far.set.gen_id_base = base;
+    u_far.set.gen_id_count = TABLE_DEPTH;
+    traffic(0, TABLE_DEPTH, 0, 0, table_index == 0 ? 100 : 0);
+    wait_outstanding(table_index, TABLE_DEPTH, 4000, {what, ", table filled"});
+    u_slave.set.pass_min = kept == 0 ? half : 0;
+    u_slave.set.pass_max = kept == 0 ? TABLE_DEPTH - 1 : half - 1;
+    wait_outstanding(table_index, half, 4000, {what, ", other half completed"});
+    u_slave.set.pass_min = 1;
+    u_slave.set.pass_max = 0;
+    shared_before = u_slave.shared_local_ids;
+    u_far.set.gen_id_base = base + kept * half;
+    u_far.set.gen_id_count = half;
+    traffic(0, half, 0, 0, table_index == 0 ? 100 : 0);
+    wait_outstanding(table_index, TABLE_DEPTH, 4000, {what, ", hits"});
+    if (u_slave.shared_local_ids - shared_before != half)
+      bench_fail($sformatf("remap: %s: %0d of %0d requests kept the local ID of their far ID", what,
+                           u_slave.shared_local_ids - shared_before, half));
+    u_slave.set.hold_b = 0;
+    u_slave.set.hold_r = 0;
+    u_far.set.gen_id_sequential = 0;
+    quiesce(20000, what);
+  endtask
+
+  // Eight held exclusives of distinct far IDs fill the exclusive tracker of each table. Requests
+  // of other far IDs must pass them, and a request of an exclusive's own far ID must wait until
+  // that exclusive completes. The exclusive writes follow the reads as their pairs.
+  task automatic exclusive_tracker_full();
+    logic [11:0] exclusive_id [8];
+    int done_before;
+    int pairs_before;
+    int failed_before;
+    int waited;
+    pairs_before = u_far.exclusive_pairs_done;
+    failed_before = u_far.exclusive_pairs_failed;
+    u_far.set.gen_max_reads = 64;
+    u_far.set.gen_max_writes = 64;
+    u_slave.set.hold_r = 1;
+    u_slave.set.hold_b = 1;
+
+    // Read table
+    u_far.set.gen_exclusive_percent = 100;
+    for (int j = 0; j < 8; j++) begin
+      exclusive_id[j] = 12'h0A0 + 12'(j) * 12'h111;
+      far_single(exclusive_id[j], 0);
+      wait_outstanding(1, j + 1, 1000, $sformatf("exclusive read of far ID %03h", exclusive_id[j]));
+    end
+    u_far.set.gen_exclusive_percent = 0;
+    for (int j = 0; j < 8; j++) begin
+      far_single(exclusive_id[j] ^ (12'h001 << j), 0);
+      wait_outstanding(1, 9 + j, 1000, $sformatf("read of far ID %03h beside eight held exclusive reads",
+                                                 exclusive_id[j] ^ (12'h001 << j)));
+    end
+    for (int j = 0; j < 8; j++) begin
+      done_before = u_slave.reads_done;
+      far_single(exclusive_id[j], 0);
+      link_cycles(200);
+      if (u_slave.outstanding[1] != 16)
+        bench_fail($sformatf("remap: read of far ID %03h passed its held exclusive read", exclusive_id[j]));
+      u_slave.set.pass_min = int'({1'b1, exclusive_id[j]});
+      u_slave.set.pass_max = int'({1'b1, exclusive_id[j]});
+      waited = 0;
+      while (u_slave.reads_done == done_before && waited < 1000) begin
+        link_cycles(1);
+        waited++;
+      end
+      wait_outstanding(1, 16, 1000, $sformatf("read of far ID %03h after its exclusive read", exclusive_id[j]));
+      u_slave.set.pass_min = 1;
+      u_slave.set.pass_max = 0;
+    end
+
+    // Write table, filled by the exclusive writes of the eight pairs
+    wait_outstanding(0, 8, 2000, "exclusive writes of the eight pairs");
+    for (int j = 0; j < 8; j++) begin
+      far_single(exclusive_id[j] ^ (12'h001 << j), 1);
+      wait_outstanding(0, 9 + j, 1000, $sformatf("write of far ID %03h beside eight held exclusive writes",
+                                                 exclusive_id[j] ^ (12'h001 << j)));
+    end
+    for (int j = 0; j < 8; j++) begin
+      done_before = u_far.exclusive_pairs_done;
+      far_single(exclusive_id[j], 1);
+      link_cycles(200);
+      if (u_slave.outstanding[0] != 16)
+        bench_fail($sformatf("remap: write of far ID %03h passed its held exclusive write", exclusive_id[j]));
+      u_slave.set.pass_min = int'({1'b1, exclusive_id[j]});
+      u_slave.set.pass_max = int'({1'b1, exclusive_id[j]});
+      waited = 0;
+      while (u_far.exclusive_pairs_done == done_before && u_far.exclusive_pairs_failed == failed_before &&
+             waited < 1000) begin
+        link_cycles(1);
+        waited++;
+      end
+      wait_outstanding(0, 16, 1000, $sformatf("write of far ID %03h after its exclusive write", exclusive_id[j]));
+      u_slave.set.pass_min = 1;
+      u_slave.set.pass_max = 0;
+    end
+
+    u_slave.set.hold_r = 0;
+    u_slave.set.hold_b = 0;
+    quiesce(20000, "full exclusive trackers");
+    if (u_far.exclusive_pairs_done - pairs_before != 8 || u_far.exclusive_pairs_failed != failed_before)
+      bench_fail($sformatf("remap: %0d of 8 exclusive pairs passed beside full trackers, %0d failed",
+                           u_far.exclusive_pairs_done - pairs_before, u_far.exclusive_pairs_failed - failed_before));
+  endtask
 
   // Remap tables full, per-ID order, exclusive pairs
   task automatic run_remap();
@@ -1093,6 +1255,19 @@ module d2d_bridge_tb;
                            u_slave.outstanding[1], u_far.gen_issued, u_far.gen_out_r.size()));
     u_slave.set.hold_r = 0;
     quiesce(20000, "reads beside an exclusive");
+    u_far.set.gen_id_base = 0;
+
+    // Hits on every entry of both tables, and both exclusive trackers full
+    u_far.set.gen_max_reads = TABLE_DEPTH;
+    u_far.set.gen_max_writes = TABLE_DEPTH;
+    u_slave.set.awready_percent = 40;
+    u_slave.set.arready_percent = 40;
+    for (int t = 0; t < 2; t++)
+      for (int kept = 0; kept < 2; kept++)
+        table_hits(t, kept, 12'h140 + 12'h240 * (2 * t + kept));
+    u_slave.set.awready_percent = 100;
+    u_slave.set.arready_percent = 100;
+    exclusive_tracker_full();
     u_far.set.gen_id_base = 0;
 
     // Exclusive pairs while the two tables hold different far IDs
@@ -1291,6 +1466,18 @@ module d2d_bridge_tb;
     int waited;
     bring_up();
     gen_ids(8);
+
+    // Take the slave port's write and read rings past their middle before the first reset. The
+    // reads share one ID and meet RREADY backpressure, so that a read's first beat often follows
+    // the previous read's last beat before its handshake.
+    traffic(TABLE_DEPTH / 2 + 8, 0, 0, 0, 100);
+    quiesce(20000, "writes before the resets");
+    u_master.set.gen_id_count = 1;
+    u_master.set.rready_percent = 50;
+    traffic(TABLE_DEPTH / 2 + 8, 0, 0, 1, 0);
+    quiesce(20000, "reads before the resets");
+    u_master.set.rready_percent = 100;
+    gen_ids(8);
     for (int it = 0; it < 3; it++) begin
       if (it < 2)
         traffic(10, 10, 0, 127, 50);
@@ -1339,6 +1526,15 @@ module d2d_bridge_tb;
 
   // Every reset together at its minimum length
   task automatic run_reset_all();
+    // test_mode is high for the first two cycles of the power-on reset, so the reset ports reach
+    // the logic through the bypass, and the synchronizers take over while the resets are asserted
+    fork
+      begin
+        test_mode = 1;
+        link_cycles(2);
+        test_mode = 0;
+      end
+    join_none
     power_on(LINK_RESET_MIN, FAB_RESET_MIN, APB_RESET_MIN);
     wait_link_up(4000, "power-on at minimum reset lengths");
     gen_ids(8);

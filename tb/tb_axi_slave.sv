@@ -70,6 +70,8 @@ module tb_axi_slave
     bit interleave;
     bit hold_b;
     bit hold_r;
+    int pass_min;
+    int pass_max;
   } settings_t;
 
   settings_t set = '{
@@ -85,7 +87,9 @@ module tb_axi_slave
     rvalid_gap_percent: 0,
     interleave: 0,
     hold_b: 0,
-    hold_r: 0
+    hold_r: 0,
+    pass_min: 1,
+    pass_max: 0
   };
 
   longint cycle = 0;
@@ -401,6 +405,11 @@ module tb_axi_slave
     pending_r.push_back(p);
   endfunction
 
+  // Held responses of local IDs from pass_min to pass_max still go out
+  function automatic bit held(bit hold, logic [12:0] l);
+    return hold && !(int'(l) >= set.pass_min && int'(l) <= set.pass_max);
+  endfunction
+
   function automatic bit id_blocked(ref resp_t list [$], input int upto, input logic [12:0] l);
     for (int j = 0; j < upto; j++)
       if (list[j].local_id == l)
@@ -513,9 +522,10 @@ module tb_axi_slave
         table_release(0, b_cur.req, b_cur.local_id);
         b_busy = 0;
       end
-      if (!b_busy && !set.hold_b) begin
+      if (!b_busy) begin
         for (int i = 0; i < pending_b.size(); i++)
-          if (!b_busy && pending_b[i].ready <= cycle && !id_blocked(pending_b, i, pending_b[i].local_id)) begin
+          if (!b_busy && pending_b[i].ready <= cycle && !held(set.hold_b, pending_b[i].local_id) &&
+              !id_blocked(pending_b, i, pending_b[i].local_id)) begin
             b_cur = pending_b[i];
             pending_b.delete(i);
             b_busy = 1;
@@ -564,15 +574,15 @@ module tb_axi_slave
         end
         r_choice = -1;
       end
-      if (!set.hold_r)
-        for (int i = 0; i < pending_r.size(); i++)
-          if (pending_r[i].ready <= cycle && !id_blocked(pending_r, i, pending_r[i].local_id) &&
-              !id_blocked(r_active, r_active.size(), pending_r[i].local_id)) begin
-            r_active.push_back(pending_r[i]);
-            r_beat.push_back(0);
-            pending_r.delete(i);
-            break;
-          end
+      for (int i = 0; i < pending_r.size(); i++)
+        if (pending_r[i].ready <= cycle && !held(set.hold_r, pending_r[i].local_id) &&
+            !id_blocked(pending_r, i, pending_r[i].local_id) &&
+            !id_blocked(r_active, r_active.size(), pending_r[i].local_id)) begin
+          r_active.push_back(pending_r[i]);
+          r_beat.push_back(0);
+          pending_r.delete(i);
+          break;
+        end
       if (!rvalid || rready) begin
         if (r_active.size() > 0 && !chance(set.rvalid_gap_percent)) begin
           resp_t p;

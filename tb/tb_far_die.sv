@@ -46,6 +46,7 @@ module tb_far_die
     int gen_len_max;
     int gen_id_base;
     int gen_id_count;
+    bit gen_id_sequential;
     int gen_max_writes;
     int gen_max_reads;
     int gen_exclusive_percent;
@@ -79,6 +80,7 @@ module tb_far_die
     gen_len_max: 15,
     gen_id_base: 0,
     gen_id_count: 16,
+    gen_id_sequential: 0,
     gen_max_writes: 8,
     gen_max_reads: 8,
     gen_exclusive_percent: 0,
@@ -608,9 +610,21 @@ module tb_far_die
   endfunction
 
   // Generator
+  // Sequential IDs count up from the base, starting again with each new request total
+  int gen_id_next = 0;
+  int gen_id_last_total = -1;
+
   function automatic ax_t gen_ax(bit write, int len);
     ax_t ax;
-    ax.id = 12'(set.gen_id_base + rnd_range(0, set.gen_id_count - 1));
+    if (set.gen_id_sequential) begin
+      if (set.gen_total != gen_id_last_total)
+        gen_id_next = 0;
+      gen_id_last_total = set.gen_total;
+      ax.id = 12'(set.gen_id_base + gen_id_next % set.gen_id_count);
+      gen_id_next++;
+    end else begin
+      ax.id = 12'(set.gen_id_base + rnd_range(0, set.gen_id_count - 1));
+    end
     ax.addr = lane_address(LANE_GEN);
     ax.len = 8'(len);
     ax.size = 3'd5;

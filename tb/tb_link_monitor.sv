@@ -191,7 +191,8 @@ module tb_link_monitor
       sent_slots[s] = slots;
       first_sent[s] = cycle;
     end else if (s == highest + 8'd1) begin
-      if (previous_seq != highest)
+      // A replay ends early when an ACK has retired every flit that it had still to send
+      if (previous_seq != highest && ack_delivered != highest)
         bench_fail($sformatf("tx_: new DATA flit %0d sent before the replay reached %0d", s, highest));
       if (int'(8'(s - ack_delivered)) > REPLAY_FLITS)
         bench_fail($sformatf("tx_: DATA flit %0d sent with %0d flits unacknowledged", s, int'(8'(s - ack_delivered))));
@@ -382,6 +383,9 @@ module tb_link_monitor
       if (nak_seq[i] == s) begin
         int latency;
         latency = int'(cycle - nak_start[i]);
+        if (latency > NAK_LOOP_LIMIT)
+          bench_fail($sformatf("NAK loop: DATA flit %0d replayed on tx_ %0d link cycles after the NAK on rx_ at cycle %0d, limit %0d",
+                               nak_seq[i], latency, nak_start[i], NAK_LOOP_LIMIT));
         if (latency > nak_loop_worst)
           nak_loop_worst = latency;
         nak_loops_checked++;
