@@ -29,14 +29,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 # then only checks the wires again
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 set_dont_use $dont_use_cells
 
 # Hold cells that drive long wires can break the slew limit, so limits are repaired last
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 global_route -end_incremental
 filler_placement $filler_cells

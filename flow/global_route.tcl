@@ -10,7 +10,7 @@ report_worst_slack -min
 
 # Repair with incremental routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0

@@ -107,3 +107,8 @@ foreach vt {L R SL} {
 # ECO on the routed database, margins in ps
 set eco_setup_margin 3
 set eco_hold_margin 3
+
+# Slew and load margins of repairs after the tree, in percent of the limits, because the sign-off
+# extraction reads nets up to 10% slower than the flow's
+set repair_slew_margin 15
+set repair_cap_margin 10
