@@ -12,6 +12,10 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# The reset bypass selects stay as instantiated, so that no repair rebuilds them into logic that
+# keeps the raw reset on the output
+set_dont_touch [get_cells -hierarchical {*.u_select}]
+
 # A buffer at every port; the constant test ports get theirs by hand, since buffer_ports leaves them out
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 set block [ord::get_db_block]

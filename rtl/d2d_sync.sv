@@ -27,9 +27,25 @@ module d2d_sync #(
     stage2_q <= stage1_q;
   end
 
-  // Bypass in test mode so the tester controls the reset directly
+  // Bypass in test mode so the tester controls the reset directly. The select is
+  // one AND-OR cell of the kit, because synthesis gave the plain mux a consensus
+  // term that leaves the raw reset on the output whatever test_mode is.
   if (RESET_SYNC) begin : g_bypass
-    assign q = test_mode ? ~d : stage2_q;
+    logic [WIDTH-1:0] bypass_d;
+    logic             normal_mode;
+
+    assign bypass_d = ~d;
+    assign normal_mode = ~test_mode;
+
+    for (genvar i = 0; i < WIDTH; i++) begin : g_select
+      AO22x1_ASAP7_75t_R u_select (
+        .A1(test_mode),
+        .A2(bypass_d[i]),
+        .B1(normal_mode),
+        .B2(stage2_q[i]),
+        .Y (q[i])
+      );
+    end
   end else begin : g_direct
     logic unused_test_mode;
     assign unused_test_mode = test_mode;
