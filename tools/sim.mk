@@ -54,7 +54,8 @@ reset_sim:
 	mkdir -p $(SIM_DIR)/reset_sim
 	$(SIM_MEASURE) -o $(SIM_DIR)/reset_sim/resources.txt \
 	  $(SIM_TOOL) --top reset_x_tb -I tb/netlist tb/netlist/reset_x_tb.sv $(SIM_DESIGN_FILES) $(SIM_MACROS) \
-	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(SIM_DIR)/reset_sim/sim.log 2>&1; \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	  > $(SIM_DIR)/reset_sim/sim.log 2>&1; \
 	  status=$$?; test $$status -eq 0 || tail -5 $(SIM_DIR)/reset_sim/sim.log; cat $(SIM_DIR)/reset_sim/resources.txt; \
 	  $(PYTHON) scripts/check_reset_x.py $(SIM_DIR)/reset_sim/sim.log --exit-status $$status
 
