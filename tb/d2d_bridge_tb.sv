@@ -808,8 +808,11 @@ module d2d_bridge_tb;
     $finish;
   endtask
 
+  // A read returns a snapshot up to one handshake round old (about 10 pclk cycles), so three
+  // rounds pass before a counter is read
   task automatic expect_count(logic [11:0] addr, int low, int high, string what);
     logic [31:0] value;
+    repeat (30) @(posedge pclk);
     apb_read(addr, value);
     if (int'(value) < low || int'(value) > high)
       bench_fail($sformatf("%s reads %0d, expected %0d to %0d", what, value, low, high));
