@@ -57,7 +57,7 @@ def main():
 
     misses = 0
     for item, (count, first) in found.items():
-        key = f"routed:{item}"
+        key = f"routed_{item}"
         if count == 0:
             print(f"pass {key}: 0")
             continue

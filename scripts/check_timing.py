@@ -33,7 +33,7 @@ def main(report, pending, stage):
             group, check, wns, tns, failing = fields
             seen.add((group, check))
             if float(wns) < 0 or int(failing) > 0:
-                key = f"{stage}_timing:{group}:{check}"
+                key = f"{stage}_timing_{group}_{check}"
                 state = "listed" if key in listed else "FAIL"
                 print(f"{state} {key}: WNS {wns} ps, TNS {tns} ps, {failing} endpoints")
                 if key not in listed:
