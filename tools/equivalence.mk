@@ -11,6 +11,7 @@ EQUIVALENCE_REF := $(BUILD)/equivalence/reference/d2d_bridge.ref.v
 EQUIVALENCE_DIR ?= $(BUILD)/equivalence/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 EQUIVALENCE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIVALENCE_REF_LIBS := $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
   $(EQUIVALENCE_LIB_DIR)/fakeregfile_128x64.lib $(EQUIVALENCE_LIB_DIR)/fakeregfile_64x64.lib
 
 .PHONY: equivalence
