@@ -13,13 +13,31 @@ proc record {item names} {
 
 # Constraints: endpoints that no constraint times, and names in the SDC that match nothing
 check_setup -verbose -unconstrained_endpoints > $out_dir/unconstrained.rpt
+# The check leaves set_max_delay bounds out, so an endpoint that such a bound times counts as
+# constrained. An input port that drives nothing is no endpoint.
 set names {}
+set bounded 0
+set unread 0
 set handle [open $out_dir/unconstrained.rpt]
 foreach line [split [read $handle] \n] {
     set line [string trim $line]
-    if {$line ne "" && ![string match Warning* $line] && ![regexp {^[0-9]+ } $line]} { lappend names $line }
+    if {$line eq "" || [string match Warning* $line] || [regexp {^[0-9]+ } $line]} continue
+    set port [get_ports -quiet $line]
+    if {[llength $port] && [get_property $port direction] eq "input"} {
+        if {![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+            incr unread
+            continue
+        }
+    }
+    set paths [find_timing_paths -to $line -path_delay max]
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e20} {
+        incr bounded
+        continue
+    }
+    lappend names $line
 }
 close $handle
+puts "checks: $bounded endpoints timed by a maximum delay alone, $unread unread input ports"
 record unconstrained_endpoints $names
 
 # The stage log holds read_sdc's warnings; check_routed.py reads them from there
