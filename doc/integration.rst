@@ -58,13 +58,15 @@ Bumps and power
 The block has one supply pair, VDD and VSS, and no power domains. Signals use
 M1 to M7. M8 and M9 carry the power mesh, which is fed from VDD and VSS bumps
 over the block, each rail on a 40 um pitch, with no bumps over the notch.
-About 15 bumps of each rail fall over the L at the first outline (25,200 um2
-over 1,600 um2 per bump). The power-grid script puts the M8 and M9 straps of
-each rail on that 40 um pitch, VDD and VSS 20 um apart, and makes the M9
-straps the block's supply pins. The sign-off IR analysis feeds each rail along
-those pins, which stands for a bump on every crossing of the rail's M8 and M9
-straps, so the chip's bump map must put a bump of the right rail on each such
-crossing, or the block must be checked again with the real bump points.
+Twenty bumps of each rail fall over the L. The power-grid script puts the M9
+straps of each rail 20 um apart and the M8 straps 10 um apart, so that the
+bump rows and columns coincide with every second M9 strap and every fourth M8
+strap, and makes the M9 straps the block's supply pins. Each bump must sit on
+a crossing of its rail's M8 and M9 straps and cover at least 16 um of the M9
+strap. The sign-off IR analysis feeds each bump at points 4 um apart along
+those 16 um. ``scripts/power_sources.py`` lists the bump points from the
+routed DEF, and the chip's bump map must match them, or the block must be
+checked again with the real bump points.
 
 The block keeps its static IR drop within 3% of the supply on each rail,
 measured from its own bump points and counting 3 mW per macro (54 mW for the

@@ -1,4 +1,4 @@
-# Power grid: M1 rails, an M8 and M9 mesh, and M5 to M7 straps over each macro
+# Power grid: the kit's fine mesh, M7 straps, an M8 and M9 mesh, and straps over each macro
 
 source [file dirname [info script]]/settings.tcl
 set out_dir $::env(STAGE_DIR)
@@ -14,19 +14,26 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cells: rails on M1 and the mesh, each rail's straps 40 um apart. Thin M5 straps join
-# the rails to the mesh, because a via stack from M1 to M9 would cross the other rail's M8 straps.
-set mesh_offset [expr {$mesh_pitch / 4}]
+# Standard cells: rails on M1 and M2 as in the kit's own grid, M5 and M6 straps, then M7 straps
+# up to the M8 and M9 mesh. Each connection joins two neighbouring layers, since a
+# via stack that skips a layer leaves landing pads that break the kit's width and spacing rules.
+set mesh_offset [expr {$mesh_m8_pitch / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$rail_strap_pitch / 2 - 0.12}] \
-    -pitch $rail_strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-    -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-    -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_connect -grid core -layers {M1 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$rail_strap_pitch / 2 - 0.12}] -pitch $rail_strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$rail_strap_pitch / 2 - 0.288}] -pitch $rail_strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $macro_strap_width -spacing [expr {$m7_strap_pitch / 2 - $macro_strap_width}] \
+    -pitch $m7_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_m8_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_m8_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_m9_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_m9_pitch -offset $mesh_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: their M4 rails rise through M5, M6 and M7 straps to the M8 mesh. The V6 arrays get a

@@ -62,10 +62,16 @@ set tap_distance 25
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Power grid
+# Power grid: bumps of each rail 40 um apart. The M9 straps of each rail run 20 um apart and the
+# M8 straps 10 um apart, because the macros draw three quarters of the power in small areas and
+# the kit's M8 and M9 are thin. Below them M5 and M6 straps 10.8 um apart and M7 straps 21.6 um
+# apart; the kit's own 5.4 um mesh left 269 router violations at this utilization.
 set mesh_pitch 40.0
+set mesh_m9_pitch 20.0
+set mesh_m8_pitch 10.0
 set mesh_width 1.6
 set rail_strap_pitch 10.8
+set m7_strap_pitch 21.6
 set macro_strap_width 0.544
 
 # Scan
