@@ -21,6 +21,7 @@ CTS_DIR := $(BUILD)/cts
 GROUTE_DIR := $(BUILD)/global_route
 ROUTE_DIR := $(BUILD)/route
 ECO_DIR := $(BUILD)/eco
+SHIFT_DIR := $(BUILD)/eco_shift
 FINAL_DIR := $(BUILD)/final
 
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.tcl)
@@ -42,7 +43,7 @@ $(STAMPS)/%.sha256: % FORCE
 FORCE:
 
 # The project's own checks read the routed block: its database, extracted wires and netlist
-IN_DB := $(ECO_DIR)/d2d_bridge.odb
+IN_DB := $(SHIFT_DIR)/d2d_bridge.odb
 SPEF_SS := $(FINAL_DIR)/d2d_bridge.spef
 SPEF_FF := $(FINAL_DIR)/d2d_bridge.spef
 NETLIST := $(FINAL_DIR)/d2d_bridge.v
@@ -52,7 +53,7 @@ include tools/equivalence.mk
 include tools/handoff.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan scan_swap pdn global_place stitch place cts global_route route eco final gds
+.PHONY: all synth floorplan scan_swap pdn global_place stitch place cts global_route route eco eco_shift final gds
 all: gds picture handoff
 .PHONY: picture picture_placed timing routed_timing check_floorplan check_routed clean
 synth: $(SYNTH_DIR)/d2d_bridge.v
@@ -66,6 +67,7 @@ cts: $(CTS_DIR)/d2d_bridge.def
 global_route: $(GROUTE_DIR)/d2d_bridge.def
 route: $(ROUTE_DIR)/d2d_bridge.def
 eco: $(ECO_DIR)/d2d_bridge.def
+eco_shift: $(SHIFT_DIR)/d2d_bridge.def
 final: $(FINAL_DIR)/d2d_bridge.spef
 gds: $(FINAL_DIR)/d2d_bridge.gds
 picture: $(BUILD)/d2d_bridge_routed.png
@@ -106,12 +108,15 @@ $(ROUTE_DIR)/d2d_bridge.def: $(call content,$(GROUTE_DIR)/d2d_bridge.def flow/de
 $(ECO_DIR)/d2d_bridge.def: $(call content,$(ROUTE_DIR)/d2d_bridge.def flow/eco.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/eco.tcl,$(ECO_DIR),$(LAYOUT_ENV) IN_DB=$(ROUTE_DIR)/d2d_bridge.odb)
 
-$(FINAL_DIR)/d2d_bridge.spef: $(call content,$(ECO_DIR)/d2d_bridge.def flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
-	$(call run_layout,flow/final.tcl,$(FINAL_DIR),$(LAYOUT_ENV) IN_DB=$(ECO_DIR)/d2d_bridge.odb)
+$(SHIFT_DIR)/d2d_bridge.def: $(call content,$(ECO_DIR)/d2d_bridge.def flow/eco_shift.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/eco_shift.tcl,$(SHIFT_DIR),$(LAYOUT_ENV) IN_DB=$(ECO_DIR)/d2d_bridge.odb)
+
+$(FINAL_DIR)/d2d_bridge.spef: $(call content,$(SHIFT_DIR)/d2d_bridge.def flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/final.tcl,$(FINAL_DIR),$(LAYOUT_ENV) IN_DB=$(SHIFT_DIR)/d2d_bridge.odb)
 
 # Files that a stage writes beside its target
 $(FINAL_DIR)/d2d_bridge.v: $(FINAL_DIR)/d2d_bridge.spef ;
-$(ECO_DIR)/d2d_bridge.odb: $(ECO_DIR)/d2d_bridge.def ;
+$(SHIFT_DIR)/d2d_bridge.odb: $(SHIFT_DIR)/d2d_bridge.def ;
 
 $(FINAL_DIR)/d2d_bridge.gds: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/gds_merge.py)
 	$(call run_gds_merge,$(FINAL_DIR)/d2d_bridge.def,$@)
@@ -121,8 +126,8 @@ $(PLACE_DIR)/timing.rpt: $(call content,$(PLACE_DIR)/d2d_bridge.def flow/timing.
 	cp $(PLACE_DIR)/timing/timing.rpt $@
 
 $(FINAL_DIR)/timing.rpt: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/timing.tcl flow/check_routed.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
-	$(call run_layout,flow/timing.tcl,$(FINAL_DIR)/timing,$(LAYOUT_ENV) IN_DB=$(ECO_DIR)/d2d_bridge.odb SPEF=$(FINAL_DIR)/d2d_bridge.spef)
-	$(call run_layout,flow/check_routed.tcl,$(FINAL_DIR)/checks,$(LAYOUT_ENV) IN_DB=$(ECO_DIR)/d2d_bridge.odb DRC_REPORT=$(ECO_DIR)/drc.rpt)
+	$(call run_layout,flow/timing.tcl,$(FINAL_DIR)/timing,$(LAYOUT_ENV) IN_DB=$(SHIFT_DIR)/d2d_bridge.odb SPEF=$(FINAL_DIR)/d2d_bridge.spef)
+	$(call run_layout,flow/check_routed.tcl,$(FINAL_DIR)/checks,$(LAYOUT_ENV) IN_DB=$(SHIFT_DIR)/d2d_bridge.odb DRC_REPORT=$(SHIFT_DIR)/drc.rpt)
 	cp $(FINAL_DIR)/timing/timing.rpt $@
 
 $(BUILD)/d2d_bridge_placed.png: $(call content,$(PLACE_DIR)/d2d_bridge.def flow/picture.tcl)
