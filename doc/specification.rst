@@ -418,54 +418,49 @@ mesh across its pad. Static IR drop must stay within 3% of the supply on each
 rail, counting 3 mW for each macro at full rate. The block is one level, so
 the whole 3% is the block's own, measured from its bump points.
 
-The replay bank is the densest load and is kept apart from the crossing
-banks. We estimate the VDD drop under it with the grid of the power-grid
-script as it stands: M8 and M9 straps 1.6 um wide on a 40 um pitch per rail
-(VDD M8 straps at y = 10 and 50 um across the two bank rows, VDD M9 straps at
-x = 10 and 50 um), and over each macro M5 straps 0.12 um wide every 2 um, M6
-straps 0.288 um every 4 um and M7 straps 0.544 um every 4 um per rail. Sheet
-resistances are those of the flow's extraction rules (0.46 ohm/sq on M5, 0.40
-on M7, 0.34 on M8, 0.36 on M9). The M9 straps are taken as fed along their
-length, which is what bumps on every VDD crossing of the 40 um grid give. VSS
-is the same.
+The register files draw most of the power. In the sign-off's workload each one
+takes the internal power of its Liberty view (about 7.6 mW) on top of the
+3 mW of the specification, so the 18 macros draw about three quarters of the
+block's power in a few small areas. The first routed grid, with M8 and M9
+straps of each rail 40 um apart, left some macros (28 to 34 um tall) between
+two M8 straps of one rail, fed only through the standard-cell rails, and read
+a drop of 23 to 25%.
 
-.. list-table:: IR drop under the replay bank (estimate)
+The grid is therefore built from the bumps down as a dense mesh:
+
+.. list-table:: Power grid
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 20 40 40
 
-   * - item
-     - present grid
-     - M8 pair added per bank row
-   * - budget, 3% of 0.7 V at the typical corner
-     - 21 mV
-     - 21 mV
-   * - bank current, 8 x 3 mW at 0.7 V, on 2,247 um2 of macros (15 uA/um2)
-     - 34 mA
-     - 34 mA
-   * - M8 strap between two M9 feeds 40 um apart, three macros (12.9 mA) on it
-     - 13.6 mV
-     - 6.8 mV
-   * - over the macro, from the M8 strap to the far end of the macro on M7 and
-       M5 (26 um arm in the bottom row)
-     - 11.4 mV
-     - 4.9 mV
-   * - M7 to M8 vias, two arrays of about 20 cuts per macro
-     - 0.9 mV
-     - 0.9 mV
-   * - total at the worst macro, before standard-cell current
-     - 26 mV
-     - 13 mV
+   * - layer
+     - straps of each rail
+     - joined to
+   * - M9
+     - 1.6 um, 20 um apart (every second one under the bump columns); the block's pins
+     - M8, cut pitch 0.114 um
+   * - M8
+     - 1.6 um, 10 um apart, so that every macro is crossed by both rails
+     - M7
+   * - M7
+     - 0.544 um, 21.6 um apart; over the macros 4 um apart
+     - M6, cut pitch 0.34 by 0.08 um
+   * - M6
+     - 0.288 um, 10.8 um apart; over the macros 4 um apart
+     - M5
+   * - M5
+     - 0.12 um, 10.8 um apart; over the macros 2 um apart
+     - M2 (cells), M4 (macro rails)
+   * - M1, M2
+     - rails of every row, as in the kit's own grid
+     - each other
 
-Each line is a distributed load on a strap fed at its ends (drop =
-*I* *r* *L* / 8 for a strap fed at both ends, *I* *r* *L* / 2 for an arm fed
-at one end). With the present grid the estimate is over the limit before any
-standard-cell current is counted, as the first review expected. Two changes
-bring it to about 13 mV and leave room for the TX stage and packer beside the
-bank: an extra M8 VDD and VSS pair through the middle of each bank row, which
-halves both the M8 segment current and the arm over each macro, and the same
-for the crossing groups if their routed figure calls for it. The sign-off IR
-check on the routed database, at the workload's power with 3 mW per macro and
-the real feed points, replaces this estimate.
+Each connection joins two neighbouring layers, because a via stack that skips
+layers leaves landing pads that break the kit's M6 width and V6 spacing rules.
+The kit's own M5 and M6 mesh at 5.4 um did not route at this utilization (269
+router violations). Each bump feeds 16 um of its M9 strap, which the sign-off
+models as five feed points 4 um apart. The sign-off IR check on the routed
+database, at the workload's power with 3 mW per macro and these feed points,
+gives the figure (run signoff-2 in the run records).
 
 
 Clock tree and skew schedule

@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at SS with 5% OCV and the specification's
-uncertainties, ideal clocks with the skew schedule as latency. Overflow and DRC come with routing,
-which no run has reached yet.
+One row per run that decided something. Slack is with 5% OCV and the specification's
+uncertainties: setup at SS, hold at FF and SS. Up to placed-1 the clocks are ideal with the skew
+schedule as latency; from cts-1 on they are propagated, and from route-1 on the wires are extracted.
+Overflow counts global-route edges without a free track. DRC is the router's own check; the kit's
+deck runs in the whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +90,93 @@ which no run has reached yet.
      - not run
      - 16,919 synthesized (74,575 cells), 83,891 placed cells
      - `Placement <placement.rst>`_
+   * - bench-4
+     - 8533eb9
+     - testbench, 12 runs, all pass; link_errors seeds 1 to 40
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Coverage <coverage.rst>`_
+   * - coverage-2, mutants-2
+     - b8ce906 and the bench of 8533eb9
+     - coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Coverage <coverage.rst>`_
+   * - cts-1
+     - 8e6d070 scripts, RTL of f95d59c
+     - clock tree
+     - -33.4 / +72 (placement estimate)
+     - -85
+     - +5.7
+     - n/a
+     - n/a
+     - n/a
+     - `Routing <routing.rst>`_
+   * - route-1
+     - 8e6d070
+     - routed, ECO, GDS
+     - +3.7 / +9.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - n/a
+     - `Routing <routing.rst>`_
+   * - timing-1
+     - 8e6d070
+     - sign-off timing group on route-1
+     - +4.4 (sign-off)
+     - 0
+     - +7.8
+     - n/a
+     - n/a
+     - n/a
+     - `Routing <routing.rst>`_
+   * - route-2
+     - 85748dd
+     - routed, ECO, GDS
+     - +8.1 / +26.1
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - n/a
+     - `Routing <routing.rst>`_
+   * - signoff-1
+     - 85748dd (stopped after the IR, DRC and logic checks)
+     - whole sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - kit deck: 3 rules
+     - n/a
+     - `Routing <routing.rst>`_
+   * - route-3
+     - 50acd74
+     - routed, ECO, GDS
+     - +13.6 / +13.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 16,097 standard cells, 96,540 cells
+     - `Routing <routing.rst>`_
+   * - signoff-2
+     - 50acd74
+     - whole sign-off, func and shift, SS and FF
+     - SIGNOFF2_SLACK
+     - n/a
+     - SIGNOFF2_HOLD
+     - n/a
+     - SIGNOFF2_DRC
+     - n/a
+     - `Sign-off <signoff.rst>`_

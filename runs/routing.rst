@@ -1,0 +1,102 @@
+Clock tree, routing and the power grid
+======================================
+
+The placed block of run placed-1 was taken through the new stages (clock trees and the skew
+schedule, global route, detailed route, ECO, final views and GDS) at 8 threads. Every stage runs
+in seconds to a minute: the clock tree about 100 s, global route with repair about 30 s, detailed
+routing about 30 to 60 s, the ECO about 60 s, the GDS merge about 90 s.
+
+cts-1: the clock gate of the unpacker
+-------------------------------------
+
+The first tree (commit 8e6d070's scripts on the RTL of commit f95d59c) had 248 to 262 ps of
+insertion on clk_link and 303 to 313 ps on clk_fab with 10 to 14 ps of skew, but setup missed by
+33 ps at SS::
+
+    Endpoint: u_rx_unpacker.u_message_gate.u_icg (clock gating check)
+     110.0  776.6   clock network delay (propagated)
+     -33.4   slack (VIOLATED)
+
+The gate of the unpacker's 320-bit message register sits about 150 ps ahead of its registers, and
+its enable came from the CRC check through 17 levels. The gate now opens in every cycle that can
+release a slot, from registers alone (commit e0066de), and the message register may take slots that
+fail the check while ``li_valid`` still qualifies it. The next tree met setup at +4.7 ps and hold
+at +5.7 ps on the placement estimate.
+
+route-1 to route-3
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - change
+     - router violations
+     - setup / hold after ECO (ps)
+     - result
+   * - route-1
+     - 8e6d070
+     - first routed block
+     - 0
+     - +3.7 / +7.7
+     - 43 pins over the 320 ps slew limit at sign-off (timing-1)
+   * - route-2
+     - 85748dd
+     - repair with 15% slew and 10% load margin
+     - 0
+     - +8.1 / +7.8
+     - 22 pins over, all on the scan enable tree (signoff-1)
+   * - route-3
+     - 50acd74
+     - scan enable tree repaired despite its case analysis, reset bypass as one cell, denser mesh
+     - 0
+     - +13.6 / +6.4
+     - signoff-2
+
+Run timing-1 (``signoff run ... --only timing``) passed slack in both modes at every corner, the
+clock, constraint, SDC and exception checks, and failed only the slew limit. Its exception audit ran
+68 minutes on one thread. The slew misses of route-2 were all on the buffer tree of ``scan_en``,
+which both modes hold constant, so that neither timing nor repair looked at it; the ECO and global
+route stages now lift the case analysis for ``repair_design``.
+
+Power grid
+----------
+
+The first whole sign-off (signoff-1, on route-2) read a static drop of 22.8% on VDD and 24.8% on VSS
+against 3%, worst at the crossing macros::
+
+    fail drop/VDD: 22.773 % (at most 3), 159 mV at u_out_crossing.g_ram[2].u_ram.g_64.u_macro
+    fail drop/VSS: 24.796 % (at most 3), 174 mV at u_in_crossing.g_ram[3].u_ram.g_64.u_macro
+
+The workload drew 182 mW, 141 mW of it in the macros: Liberty's internal power of each register file
+(about 7.6 mW) comes on top of the specification's 3 mW. The M8 straps of each rail were 40 um
+apart, so a macro 28 to 34 um tall could lie between two straps of one rail and take that rail only
+through the standard-cell rails. The same run failed the kit's DRC on the grid's via stacks from M5
+to M8 (M6 width, 42 places; V6 spacing, 2,904) and on V1 corner spacing (75).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD / VSS drop
+     - routing
+   * - M8 and M9 straps 40 um apart, M5 straps 10.8 um apart, stacks from M1 and M5 to M8
+     - 22.8% / 24.8%
+     - 0 violations
+   * - M8 straps 20 um apart
+     - 10.1% / 15.6% (power 234.9 mW with 3 mW per macro)
+     - 0 violations
+   * - the kit's 5.4 um M5 and M6 mesh, M7 straps, M8 10 um and M9 20 um apart
+     - not run
+     - 269 violations, -68 ps at global route
+   * - M5 and M6 10.8 um, M7 21.6 um, M8 10 um, M9 20 um, M1 and M2 rails, bumps fed across 16 um
+     - signoff-2
+     - 0 violations, +13.6 ps
+
+The last grid joins only neighbouring layers, so that no stack leaves landing pads, and gives the
+V6 arrays the wider cut pitch. Each of the 20 bumps of a rail is fed at five points along 16 um of
+its M9 strap, as the integration notes now state.
+
+Not run here: a second ECO round, and any timing repair in shift mode beyond what the functional
+repair gives (shift passes at sign-off).
