@@ -29,14 +29,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 # then only checks the wires again
 remove_fillers
 global_route -start_incremental
+# The scan enable and test mode trees are constant in both modes, so timing leaves them out, but
+# their slew is a limit all the same
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 set_dont_use $dont_use_cells
 
 # Hold cells that drive long wires can break the slew limit, so limits are repaired last
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental
 filler_placement $filler_cells

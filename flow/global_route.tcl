@@ -10,7 +10,11 @@ report_worst_slack -min
 
 # Repair with incremental routes
 global_route -start_incremental
+# The scan enable and test mode trees are constant in both modes, so timing leaves them out, but
+# their slew is a limit all the same
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
