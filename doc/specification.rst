@@ -460,7 +460,7 @@ The kit's own M5 and M6 mesh at 5.4 um did not route at this utilization (269
 router violations). Each bump feeds 16 um of its M9 strap, which the sign-off
 models as five feed points 4 um apart. The sign-off IR check on the routed
 database, at the workload's power with 3 mW per macro and these feed points,
-gives the figure (run signoff-2 in the run records).
+gives the figure (run signoff-3 in the run records).
 
 
 Clock tree and skew schedule

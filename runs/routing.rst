@@ -52,7 +52,13 @@ route-1 to route-3
      - scan enable tree repaired despite its case analysis, reset bypass as one cell, denser mesh
      - 0
      - +13.6 / +6.4
-     - signoff-2
+     - one shift-mode hold miss at sign-off (signoff-2)
+   * - route-4
+     - 45ab452
+     - hold repair against the shift constraints after the ECO
+     - 0
+     - +13.6 / +7.3
+     - signoff-3
 
 Run timing-1 (``signoff run ... --only timing``) passed slack in both modes at every corner, the
 clock, constraint, SDC and exception checks, and failed only the slew limit. Its exception audit ran
@@ -91,12 +97,18 @@ to M8 (M6 width, 42 places; V6 spacing, 2,904) and on V1 corner spacing (75).
      - not run
      - 269 violations, -68 ps at global route
    * - M5 and M6 10.8 um, M7 21.6 um, M8 10 um, M9 20 um, M1 and M2 rails, bumps fed across 16 um
-     - signoff-2
+     - 4.10% / 4.39% (signoff-2)
      - 0 violations, +13.6 ps
 
 The last grid joins only neighbouring layers, so that no stack leaves landing pads, and gives the
 V6 arrays the wider cut pitch. Each of the 20 bumps of a rail is fed at five points along 16 um of
 its M9 strap, as the integration notes now state.
 
-Not run here: a second ECO round, and any timing repair in shift mode beyond what the functional
-repair gives (shift passes at sign-off).
+Run signoff-2 also found one shift-mode hold miss, -10.2 ps at FF from ``scan_in[6]`` to the head
+of its chain: the functional constraints give the scan inputs no hold check, so no stage had
+repaired it. The stage ``eco_shift`` now repairs hold against the shift constraints after the ECO
+(route-4). It added 1,084 delay cells, since it also pads chain paths that met by less than its 3 ps
+margin, and the hold-buffer share rose from 4.14% to 4.51%.
+
+Not run here: a grid between the 10.8 um and the 5.4 um M5 and M6 mesh, which is the next step for
+the remaining drop.

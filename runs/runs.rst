@@ -171,12 +171,32 @@ deck runs in the whole sign-off.
      - 16,097 standard cells, 96,540 cells
      - `Routing <routing.rst>`_
    * - signoff-2
-     - 50acd74
-     - whole sign-off, func and shift, SS and FF
-     - SIGNOFF2_SLACK
+     - 50acd74 (stopped after DRC, to take the shift-hold fix)
+     - whole sign-off, func and shift, SS, TT and FF
+     - +4.4 or better (slack of func passes)
+     - 0
+     - -10.2 (shift, FF, one path)
      - n/a
-     - SIGNOFF2_HOLD
+     - kit deck: pass
      - n/a
-     - SIGNOFF2_DRC
+     - `Sign-off <signoff.rst>`_
+   * - route-4
+     - 45ab452
+     - shift-mode hold repair after the ECO
+     - +13.6 / +13.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 16,159 standard cells, 97,624 cells
+     - `Routing <routing.rst>`_
+   * - signoff-3
+     - 45ab452
+     - whole sign-off, func and shift, SS, TT and FF
+     - +14.8 (func, SS; shift +201)
+     - n/a
+     - +7.1 (FF, both modes)
+     - n/a
+     - kit deck: pass
      - n/a
      - `Sign-off <signoff.rst>`_

@@ -1,0 +1,78 @@
+Sign-off, runs signoff-1 to signoff-3
+=====================================
+
+Each run is ``signoff run signoff/d2d_bridge.toml -j 8 --record`` on the routed block, both modes
+(``func`` and ``shift``) at SS, TT and FF, with the bump points of the integration notes as power
+sources and 3 mW per macro. A whole run takes about 80 minutes here, most of it the one-thread audit
+of the timing exceptions (68 minutes on its own in the timing-only run timing-1).
+
+signoff-1 (commit 85748dd) was stopped once the IR, DRC and logic checks had reported, and
+signoff-2 (commit 50acd74) once the kit's DRC had passed, to take a fix each; runs/routing.rst has
+their findings. signoff-3 ran whole on commit 45ab452 and wrote its figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-1
+     - signoff-2
+     - signoff-3
+   * - structure
+     - fail: 10 unread APB inputs
+     - pass, inputs listed
+     - pass
+   * - crossings
+     - fail: 6,607 unlisted, raw presetn past the reset bypass
+     - pass (7 of 7)
+     - pass
+   * - electrical
+     - fail: 22 pins over the slew limit (scan enable tree)
+     - pass
+     - pass
+   * - slack
+     - pass (timing-1)
+     - fail: shift hold -10.2 ps at FF, one path
+     - pass, 36 of 36
+   * - ir
+     - fail: 22.8% / 24.8%
+     - fail: 4.10% / 4.39%
+     - fail: 4.10% / 4.39%, listed
+   * - drc (kit deck, 92 of 459 windows)
+     - fail: M6.W.2 42, V1.S.3 75, V6.S 2,904
+     - pass
+     - pass
+   * - rtl
+     - fail: the AND-OR cell had no model in that run
+     - not reached
+     - fail: bit 0 of rx_ctrl_type, which nothing reads, dropped by synthesis; 11 macro inputs undecided; listed
+   * - coverage, mutants, bench, gatesim, equiv, lvs, routing, power, placement, grid, macros
+     - pass
+     - pass where reached
+     - pass
+
+Excerpt of signoff-3::
+
+    PASS  slack        36 of 36 items passed, 943 s
+    PASS  drc          3 of 3 items passed, 2339 s
+    FAIL  ir           0 of 2 items passed, 2154 s
+            fail drop/VDD: 4.0984 % (at most 3), 28.7 mV at clkbuf_leaf_197_clk_fab (206.28, 123.39)
+            fail drop/VSS: 4.3937 % (at most 3), 30.8 mV at _110750_ (59.562, 37.26)
+    FAIL  rtl          4 of 6 items passed, 2752 s
+            fail registers: 1 of 24522 registers' next states differ from the RTL: rx_ctrl_type
+            error macros: 11 of 2608 macro inputs are undecided, with differences elsewhere
+    PASS  sdc          24 of 24 items passed, 5754 s
+    figures: ... power_mw=235.04 period_ns=0.6666 setup_slack_ns=0.014832 hold_slack_ns=0.007103
+    SIGNOFF FAIL d2d_bridge (not signed off): 26 passed; failed: rtl, ir
+
+Notes of the run that bound what it proves: the register files are black boxes taken as their LEF
+pins in DRC and LVS, and ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells'
+pins with no device extracted; the DRC deck ran on 92 of the die's 459 windows, and 65,152 markers in
+16 rules that the kit's stock blocks also break were not judged; power and IR drop count the register
+files only as Liberty and the 3 mW per macro state; paths through the register files are timed on
+their typical views with a 10% derate.
+
+What stays open is listed in ``signoff/pending`` with its figures: the static drop, 4.10% on VDD
+and 4.39% on VSS against 3%, and the register-by-register comparison with the RTL, which finds bit 0
+of ``rx_ctrl_type`` (read by nothing) dropped by synthesis and leaves 11 macro inputs undecided. The
+``rtl`` rows were written while the run was going, after it had read the list, so its verdict is
+FAIL, not OPEN. The run took 96 minutes.

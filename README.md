@@ -19,38 +19,40 @@ NAK loops (`doc/link_loops.rst`), integration notes and the design review table.
 ## RTL freeze
 
 The RTL is frozen at commit a2f727f (the reset bypass of the synchronizers as one AND-OR cell); later
-RTL changes need a reason from a report, a review or a failing test. The die's bounding box is
+RTL changes need a reason from a report, a review or a failing test. One such reason stands already:
+the sign-off's register-by-register comparison with the RTL finds bit 0 of `rx_ctrl_type`, which
+nothing reads, dropped by synthesis (listed in `signoff/pending`). The die's bounding box is
 261.100 x 163.188 um (the L with its south-east notch of 156.7 x 81.6 um blocked), and the routed block
-uses 69.9% of the outline L (29,826 um2) and 71.5% of the core L, cells, taps and macros counted
-(run route-3).
+uses 70.1% of the outline L (29,826 um2) and 71.8% of the core L, cells, taps and macros counted
+(run route-4).
 
 ## Targets and results
 
-Figures are from commit 50acd74, runs route-3 and signoff-2 in [runs/](runs/runs.rst), unless a row
+Figures are from commit 45ab452, runs route-4 and signoff-3 in [runs/](runs/runs.rst), unless a row
 names another run. The design is **not signed off**: see the sign-off verdict and the open items below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, all clocks, SS, extracted wires | met | +13.6 ps worst (clk_link) in the flow; sign-off below | route-3 |
-| hold, FF and SS | met | +6.4 ps worst in the flow | route-3 |
-| router DRC, unrouted nets, illegal macros, unconnected supplies, unconstrained endpoints, unmatched constraints | none | none | route-3 |
-| clk_link insertion delay | at most 380 ps | 237 to 330 ps at SS, 137 to 186 ps at FF | route-3 |
-| clk_link skew beyond the planned offsets | at most 60 ps | 35.2 ps at SS, 20.5 ps at FF (early to late) | route-3 |
-| replay read clock offset (+60 / +31 ps planned) | within 15 ps | +62.6 ps at SS, +35.0 ps at FF | route-3 |
-| remap compare offset (+40 / +21 ps planned) | within 15 ps | +38.8 ps at SS, +19.3 ps at FF | route-3 |
-| hold-buffer area over standard-cell area | under 7% | 4.14% (macro inputs 0.40%, scan 2.41%, ports 1.20%, other 0.13%) | route-3 |
-| SLVT share of cells | at most 35% | 6.9% | route-3 |
-| utilization of the L | 63% at the start | 63.5% at the floorplan, 69.9% routed | placed-1, route-3 |
-| NAK to first replayed beat on the routed netlist | within 10 link cycles | 9 worst over 152 loops in 5 runs | route-3 |
+| setup, all clocks, SS, extracted wires | met | +13.6 ps worst (clk_link) in the flow; +14.8 ps (func, SS) at sign-off | route-4, signoff-3 |
+| hold, FF and SS, func and shift | met | +7.3 ps worst in the flow; +7.1 ps (FF) at sign-off | route-4, signoff-3 |
+| router DRC, unrouted nets, illegal macros, unconnected supplies, unconstrained endpoints, unmatched constraints | none | none | route-4 |
+| clk_link insertion delay | at most 380 ps | 237 to 330 ps at SS, 137 to 186 ps at FF | route-4 |
+| clk_link skew beyond the planned offsets | at most 60 ps | 35.2 ps at SS, 20.5 ps at FF (early to late) | route-4 |
+| replay read clock offset (+60 / +31 ps planned) | within 15 ps | +62.6 ps at SS, +35.0 ps at FF | route-4 |
+| remap compare offset (+40 / +21 ps planned) | within 15 ps | +38.8 ps at SS, +19.3 ps at FF | route-4 |
+| hold-buffer area over standard-cell area | under 7% | 4.51% (macro inputs 0.40%, scan 2.75%, ports 1.22%, other 0.14%) | route-4 |
+| SLVT share of cells | at most 35% | 6.8% | route-4 |
+| utilization of the L | 63% at the start | 63.6% at the floorplan, 70.1% routed | route-4 |
+| NAK to first replayed beat on the routed netlist | within 10 link cycles | 9 worst over 152 loops in 5 runs | route-4 |
 | NAK loop in the RTL bench | within 10 link cycles | 10 worst over seeds 1 to 40 of link_errors | bench-4 |
-| scan shift through every chain, routed netlist | all chains | 16 chains, 24,522 flops, lengths and parities as stitched | route-3 |
-| control outputs after each reset, four states | never unknown | 0 unknown in 194,248 checks over 5 resets | route-3 |
-| equivalence of the final netlist with the RTL | proved | EQUIVALENT, 5,900 compare points, 36 s | route-3 |
+| scan shift through every chain, routed netlist | all chains | 16 chains, 24,522 flops, lengths and parities as stitched | route-4 |
+| control outputs after each reset, four states | never unknown | 0 unknown in 194,248 checks over 5 resets | route-4 |
+| equivalence of the final netlist with the RTL | proved | EQUIVALENT, 5,900 compare points, 59 s | route-4 |
 | outbound and inbound W throughput, 256-beat writes | 1000 beats per 1000 fabric cycles | 1000 and 1000 | bench-4 |
 | R throughput both ways, 256-beat reads | 1000 | 1000 and 1000 | bench-4 |
 | coverage, lines and branches | 90% | 99.86% and 99.66% | coverage-2 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | mutants-2 |
-| cells | about 80,000 placed | 74,569 synthesized, 96,540 routed without fill | route-3 |
+| cells | about 80,000 placed | 74,569 synthesized, 97,624 routed without fill and taps | route-4 |
 
 ## What is closed and what is open
 
@@ -60,10 +62,17 @@ runs (coverage above the bar, mutants above both bars), constraints for `func` a
 schedule, and the layout through scan stitching, clock trees with the skew schedule built by buffers,
 routing on M2 to M7, the ECO stage and the GDS. The project's own checks (routed-database faults,
 clock insertion and offsets, hold-buffer area, SLVT share, scan shift, four-state reset, NAK loop on the
-routed netlist) and equivalence of the final netlist pass on run route-3.
+routed netlist) and equivalence of the final netlist pass on run route-4.
 
 Open:
-- SIGNOFF_VERDICT
+- The whole sign-off of run signoff-3 ends **SIGNOFF FAIL** with 26 checks passed and two failed,
+  both now listed in `signoff/pending` with their figures: `ir` (static drop 4.10% on VDD and 4.39%
+  on VSS against 3%, worst at standard cells beside the register files) and `rtl` (bit 0 of
+  `rx_ctrl_type`, which nothing reads, is dropped by synthesis, and 11 macro inputs stay undecided
+  because of it). Timing passes in both modes at SS, TT and FF (setup +14.8 ps, hold +7.1 ps), as do
+  DRC, LVS, routing, power, crossings, equivalence with the synthesized netlist, gate simulation,
+  coverage and mutants. The rows for `rtl` were added while the run was going, after the run had read
+  the list, so its verdict is FAIL rather than OPEN.
 - The static IR analysis counts Liberty's internal power of the register-file macros (about 7.6 mW
   each in the workload) on top of the specification's 3 mW, so the macros draw about three quarters of
   the block's power. The mesh was made denser twice for it (run records in `runs/`).
