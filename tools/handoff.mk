@@ -1,27 +1,34 @@
 # Hand-off views by laypnr from a routed database: make handoff IN_DB=...
 #
-# Each corner's timing model is written in a session of its own, both from the hand-off SPEF that
-# the Makefile extracts with OpenROAD.
+# Each mode and corner's timing model is written in a session of its own, all from the hand-off
+# SPEF that the Makefile extracts with OpenROAD.
 
 IN_DB ?= $(BUILD)/eco/d2d_bridge.odb
 HANDOFF_DIR ?= $(BUILD)/handoff
 SDC_HANDOFF ?= constraints/d2d_bridge.handoff.sdc
-HANDOFF_ENV = $(LAYOUT_ENV) IN_DB=$(IN_DB) SDC_HANDOFF=$(SDC_HANDOFF) VIEW_DIR=$(HANDOFF_DIR)
-HANDOFF_INPUTS := $(call content,$(IN_DB) flow/handoff.tcl flow/settings.tcl $(SDC_HANDOFF) $(SDC_FILES))
+SDC_HANDOFF_SHIFT ?= constraints/d2d_bridge.handoff_shift.sdc
+HANDOFF_ENV = $(LAYOUT_ENV) IN_DB=$(IN_DB) VIEW_DIR=$(HANDOFF_DIR)
+HANDOFF_INPUTS := $(call content,$(IN_DB) flow/handoff.tcl flow/settings.tcl $(SDC_HANDOFF) $(SDC_HANDOFF_SHIFT) $(SDC_FILES))
 
 .PHONY: handoff
-handoff: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(HANDOFF_DIR)/d2d_bridge_ff.lib $(FINAL_DIR)/d2d_bridge.gds \
+handoff: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(HANDOFF_DIR)/d2d_bridge_ff.lib \
+	  $(HANDOFF_DIR)/d2d_bridge_shift_ss.lib $(HANDOFF_DIR)/d2d_bridge_shift_ff.lib $(FINAL_DIR)/d2d_bridge.gds \
 	  $(HANDOFF_DIR)/d2d_bridge_func.sdc $(HANDOFF_DIR)/d2d_bridge_shift.sdc
 	cp $(FINAL_DIR)/d2d_bridge.gds $(HANDOFF_DIR)/d2d_bridge.gds
 	ls -l $(HANDOFF_DIR)
 
 $(HANDOFF_DIR)/d2d_bridge_ss.lib: $(call content,$(HANDOFF_DIR)/d2d_bridge.spef) $(HANDOFF_INPUTS)
-	$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/ss,$(HANDOFF_ENV) CORNER=ss)
+	$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/ss,$(HANDOFF_ENV) MODE=func CORNER=ss SDC_HANDOFF=$(SDC_HANDOFF))
 	grep '^handoff:' $(HANDOFF_DIR)/ss/stage.log
 
 $(HANDOFF_DIR)/d2d_bridge_ff.lib: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(HANDOFF_INPUTS)
-	$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/ff,$(HANDOFF_ENV) CORNER=ff)
+	$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/ff,$(HANDOFF_ENV) MODE=func CORNER=ff SDC_HANDOFF=$(SDC_HANDOFF))
 	grep '^handoff:' $(HANDOFF_DIR)/ff/stage.log
+
+# Scan shift, for the tester's paths at the top
+$(HANDOFF_DIR)/d2d_bridge_shift_%.lib: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(HANDOFF_INPUTS)
+	$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/shift_$*,$(HANDOFF_ENV) MODE=shift CORNER=$* SDC_HANDOFF=$(SDC_HANDOFF_SHIFT))
+	grep '^handoff:' $(HANDOFF_DIR)/shift_$*/stage.log
 
 # Constraints by mode, written from the layout's own SDC on the extracted block
 $(HANDOFF_DIR)/d2d_bridge_%.sdc: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(call content,flow/handoff_sdc.tcl)
