@@ -1,9 +1,10 @@
-# Hand-off views of the routed block. The SS session writes the abstract LEF, netlist and the SS
-# timing model; the FF session writes the FF timing model alone. Both read the hand-off SPEF.
+# Hand-off views of the routed block. The functional SS session writes the abstract LEF, netlist and
+# the SS timing model; every other session writes its timing model alone. All read the hand-off SPEF.
 
 source [file dirname [info script]]/settings.tcl
 set view_dir $::env(VIEW_DIR)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 file mkdir $view_dir
 
 # One corner a session: with both loaded, the FF model takes clock-to-output delays from SS
@@ -59,7 +60,7 @@ proc overlaps_a_row {box} {
     return 0
 }
 
-if {$corner eq "ss"} {
+if {$corner eq "ss" && $mode eq "func"} {
     # The notch belongs to the top, which places the PHY there and wires it to the TX and RX pins
     # on the notch edges. Its layer blockages, which cover no row, are left out of the abstract.
     set notch_blockages 0
@@ -75,8 +76,9 @@ if {$corner eq "ss"} {
 }
 # The top applies its own on-chip variation to the block's arcs, so the model carries none
 unset_timing_derate
-write_timing_model -library_name d2d_bridge_$corner -cell_name d2d_bridge $view_dir/d2d_bridge_$corner.lib
+set view_name [expr {$mode eq "func" ? "d2d_bridge_$corner" : "d2d_bridge_${mode}_$corner"}]
+write_timing_model -library_name $view_name -cell_name d2d_bridge $view_dir/$view_name.lib
 
 report_worst_slack -max
 report_worst_slack -min
-puts "handoff: $corner views of [file tail $::env(IN_DB)], $routed routed signal nets, clock tree [expr {$::clock_tree_built ? "built" : "ideal"}]"
+puts "handoff: $mode $corner views of [file tail $::env(IN_DB)], $routed routed signal nets, clock tree [expr {$::clock_tree_built ? "built" : "ideal"}]"

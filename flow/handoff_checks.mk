@@ -1,7 +1,8 @@
 # Hand-off views checked as chip integration reads them
 
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/checks
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,d2d_bridge_ss.lib d2d_bridge_ff.lib d2d_bridge_func.sdc d2d_bridge_shift.sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,d2d_bridge_ss.lib d2d_bridge_ff.lib d2d_bridge_shift_ss.lib \
+  d2d_bridge_shift_ff.lib d2d_bridge_func.sdc d2d_bridge_shift.sdc)
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # Tolerances in ps. Port slacks: the flat block counts each budget from the late arrival at its
@@ -24,17 +25,21 @@ check_abstract: $(HANDOFF_VIEWS)
 check_handoff_ports: $(HANDOFF_VIEWS)
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	$(PYTHON) scripts/write_handoff_top.py $(HANDOFF_DIR)/d2d_bridge.v $(HANDOFF_CHECK_DIR)/d2d_bridge_top.v
-	$(foreach corner,ss ff,$(call handoff_ports,$(corner)))
+	$(foreach mode,func shift,$(foreach corner,ss ff,$(call handoff_ports,$(mode),$(corner))))
+
+# Arguments: mode, corner
+handoff_view = $(HANDOFF_DIR)/$(if $(filter func,$(1)),d2d_bridge_$(2),d2d_bridge_$(1)_$(2)).lib
 
 define handoff_ports
-	$(call run_layout,flow/handoff_ports.tcl,$(HANDOFF_CHECK_DIR)/flat_$(1),CORNER=$(1) VIEW=flat \
-	  VIEW_NETLIST=$(HANDOFF_DIR)/d2d_bridge.v VIEW_SPEF=$(HANDOFF_DIR)/d2d_bridge.spef SDC_FUNC=$(SDC_FUNC))
-	$(call run_layout,flow/handoff_ports.tcl,$(HANDOFF_CHECK_DIR)/model_$(1),CORNER=$(1) VIEW=model \
-	  VIEW_LEF=$(HANDOFF_DIR)/d2d_bridge.lef VIEW_LIB=$(HANDOFF_DIR)/d2d_bridge_$(1).lib \
-	  VIEW_TOP=$(HANDOFF_CHECK_DIR)/d2d_bridge_top.v MEAN_ARRIVAL=$(HANDOFF_CHECK_DIR)/flat_$(1)/mean_arrival.tsv)
-	$(PYTHON) scripts/check_handoff_ports.py --corner $(1) --tolerance $(PORT_TOLERANCE) \
-	  --flat $(HANDOFF_CHECK_DIR)/flat_$(1)/ports.tsv --flat-ocv $(HANDOFF_CHECK_DIR)/flat_$(1)/ports_ocv.tsv \
-	  --model $(HANDOFF_CHECK_DIR)/model_$(1)/ports.tsv
+	$(call run_layout,flow/handoff_ports.tcl,$(HANDOFF_CHECK_DIR)/flat_$(1)_$(2),MODE=$(1) CORNER=$(2) VIEW=flat \
+	  VIEW_NETLIST=$(HANDOFF_DIR)/d2d_bridge.v VIEW_SPEF=$(HANDOFF_DIR)/d2d_bridge.spef \
+	  SDC_MODE=constraints/d2d_bridge.$(1).sdc)
+	$(call run_layout,flow/handoff_ports.tcl,$(HANDOFF_CHECK_DIR)/model_$(1)_$(2),MODE=$(1) CORNER=$(2) VIEW=model \
+	  VIEW_LEF=$(HANDOFF_DIR)/d2d_bridge.lef VIEW_LIB=$(call handoff_view,$(1),$(2)) \
+	  VIEW_TOP=$(HANDOFF_CHECK_DIR)/d2d_bridge_top.v MEAN_ARRIVAL=$(HANDOFF_CHECK_DIR)/flat_$(1)_$(2)/mean_arrival.tsv)
+	$(PYTHON) scripts/check_handoff_ports.py --mode $(1) --corner $(2) --tolerance $(PORT_TOLERANCE) \
+	  --flat $(HANDOFF_CHECK_DIR)/flat_$(1)_$(2)/ports.tsv --flat-ocv $(HANDOFF_CHECK_DIR)/flat_$(1)_$(2)/ports_ocv.tsv \
+	  --model $(HANDOFF_CHECK_DIR)/model_$(1)_$(2)/ports.tsv
 
 endef
 

@@ -12,16 +12,42 @@ switch $corner {
 }
 foreach lib [concat $corner_libs $macro_libs] { read_liberty $lib }
 
-# Port groups and their budgets in ps
-set groups {
-    phy_in  input  {rx_*}                          235
-    phy_out output {tx_*}                          235
-    axi_in  input  {s_axi_* m_axi_*}               415
-    axi_out output {s_axi_* m_axi_*}               415
-    apb_in  input  {apb_*}                         2250
-    apb_out output {apb_*}                         2250
+set mode $::env(MODE)
+
+# Port groups, their budgets in ps and their clocks
+switch $mode {
+    func {
+        set groups {
+            phy_in   input  {rx_*}               235  clk_link
+            phy_out  output {tx_*}               235  clk_link
+            axi_in   input  {s_axi_* m_axi_*}    415  clk_fab
+            axi_out  output {s_axi_* m_axi_*}    415  clk_fab
+            apb_in   input  {apb_*}              2250 pclk
+            apb_out  output {apb_*}              2250 pclk
+        }
+        set periods {clk_link 666.6 clk_fab 833.3 pclk 5000}
+    }
+    shift {
+        # Chains 0 to 5 on clk_link, 6 to 14 on clk_fab and 15 on pclk, as in the scan constraints
+        set groups {}
+        foreach {group direction first last clock} {
+            scan_link  input  0  5  clk_link
+            scan_link  output 0  5  clk_link
+            scan_fab   input  6  14 clk_fab
+            scan_fab   output 6  14 clk_fab
+            scan_apb   input  15 15 pclk
+            scan_apb   output 15 15 pclk
+        } {
+            set base [expr {$direction eq "input" ? "scan_in" : "scan_out"}]
+            set patterns {}
+            for {set chain $first} {$chain <= $last} {incr chain} { lappend patterns "$base\[$chain\]" }
+            lappend groups ${group}_[expr {$direction eq "input" ? "in" : "out"}] $direction $patterns 4000 $clock
+        }
+        lappend groups phy_out output {tx_*} 235 clk_link
+        set periods {clk_link 10000 clk_fab 10000 pclk 10000}
+    }
+    default { error "MODE is func or shift, not $mode" }
 }
-set group_clock {phy clk_link axi clk_fab apb pclk}
 
 proc group_ports {direction patterns} {
     get_ports -filter "direction == $direction" $patterns
@@ -40,7 +66,7 @@ proc worst_port_slack {direction ports check} {
 proc write_port_slacks {file label} {
     global groups
     set stream [open $file w]
-    foreach {group direction patterns budget} $groups {
+    foreach {group direction patterns budget clock} $groups {
         set ports [group_ports $direction $patterns]
         foreach check {max min} {
             set slack [worst_port_slack $direction $ports $check]
@@ -54,13 +80,13 @@ proc write_port_slacks {file label} {
 }
 
 if {$view eq "flat"} {
-    # The routed netlist, its SPEF and the functional SDC, as the sign-off times it
+    # The routed netlist, its SPEF and the mode's SDC, as the sign-off times it
     read_verilog $::env(VIEW_NETLIST)
     link_design d2d_bridge
     read_spef $::env(VIEW_SPEF)
     if {$corner eq "ff"} { set ::env(SIGNOFF_CORNER) FF }
     set ::clock_tree_built 1
-    read_sdc $::env(SDC_FUNC)
+    read_sdc $::env(SDC_MODE)
     write_port_slacks $out_dir/ports_ocv.tsv "flat $corner with OCV"
 
     # The timing model carries no on-chip variation, so the model is compared with this figure
@@ -80,9 +106,9 @@ if {$view eq "flat"} {
     read_verilog $::env(VIEW_TOP)
     link_design d2d_bridge_top
 
-    create_clock -name clk_link -period 666.6 [get_ports clk_link]
-    create_clock -name clk_fab -period 833.3 [get_ports clk_fab]
-    create_clock -name pclk -period 5000 [get_ports pclk]
+    foreach {clock period} $periods {
+        create_clock -name $clock -period $period [get_ports $clock]
+    }
     # Propagated, as a top times after its own tree: with ideal clocks the model's clock tree
     # arcs are taken off again, and every port register looks clocked at time zero
     set_propagated_clock [all_clocks]
@@ -90,7 +116,11 @@ if {$view eq "flat"} {
     set_clock_uncertainty -setup 25 [get_clocks clk_fab]
     set_clock_uncertainty -setup 150 [get_clocks pclk]
     set_clock_uncertainty -hold 8 [get_clocks {clk_link clk_fab pclk}]
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    if {$mode eq "func"} {
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+    } else {
+        set_case_analysis 1 [get_ports {scan_en test_mode rst_link_n rst_fab_n presetn}]
+    }
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
     set_load 4 [get_ports {tx_*}]
     set_load 8 [get_ports -filter "direction == output" {s_axi_* m_axi_* apb_* scan_out*}]
@@ -104,8 +134,7 @@ if {$view eq "flat"} {
         dict set arrivals $clock $arrival
     }
     close $stream
-    foreach {group direction patterns budget} $groups {
-        set clock [dict get $group_clock [lindex [split $group _] 0]]
+    foreach {group direction patterns budget clock} $groups {
         set arrival [dict get $arrivals $clock]
         set ports [group_ports $direction $patterns]
         if {$direction eq "input"} {

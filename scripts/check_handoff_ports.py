@@ -23,6 +23,7 @@ def read_slacks(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--flat", required=True, help="ports.tsv of the flat block without OCV")
     parser.add_argument("--flat-ocv", required=True, help="ports.tsv of the flat block with OCV, for the record")
@@ -34,19 +35,19 @@ def main():
     flat_ocv = read_slacks(args.flat_ocv)
     model = read_slacks(args.model)
     faults = 0
-    print("corner\tports\tcheck\tflat_OCV_ps\tflat_ps\tmodel_ps\tdifference_ps\tresult")
+    print("mode\tcorner\tports\tcheck\tflat_OCV_ps\tflat_ps\tmodel_ps\tdifference_ps\tresult")
     for key in sorted(set(flat) | set(model)):
         if key not in flat or key not in model or key not in flat_ocv:
-            print(f"{args.corner}\t{key[0]}\t{key[1]}\tmissing\t\t\t\tFAIL")
+            print(f"{args.mode}\t{args.corner}\t{key[0]}\t{key[1]}\tmissing\t\t\t\tFAIL")
             faults += 1
             continue
         difference = model[key] - flat[key]
         result = "pass" if abs(difference) <= args.tolerance else "FAIL"
         faults += result == "FAIL"
-        print(f"{args.corner}\t{key[0]}\t{key[1]}\t{flat_ocv[key]:.2f}\t{flat[key]:.2f}\t{model[key]:.2f}"
+        print(f"{args.mode}\t{args.corner}\t{key[0]}\t{key[1]}\t{flat_ocv[key]:.2f}\t{flat[key]:.2f}\t{model[key]:.2f}"
               f"\t{difference:+.2f}\t{result}")
-    print(f"check_handoff_ports: {args.corner} {'FAIL' if faults else 'PASS'}, tolerance {args.tolerance} ps,"
-          f" {len(flat) - faults} of {len(flat)} figures")
+    print(f"check_handoff_ports: {args.mode} {args.corner} {'FAIL' if faults else 'PASS'}, tolerance {args.tolerance} ps,"
+          f" {len(set(flat) | set(model)) - faults} of {len(set(flat) | set(model))} figures")
     return 1 if faults else 0
 
 
