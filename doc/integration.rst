@@ -436,7 +436,9 @@ Files delivered
    * - ``d2d_bridge.lef``
      - abstract of the bounding box, pins and obstructions
    * - ``d2d_bridge_ss.lib``, ``d2d_bridge_ff.lib``
-     - timing models at SS and FF
+     - functional timing models at SS and FF
+   * - ``d2d_bridge_shift_ss.lib``, ``d2d_bridge_shift_ff.lib``
+     - scan shift timing models at SS and FF
    * - ``d2d_bridge.v``
      - routed netlist
    * - ``d2d_bridge.spef``
@@ -468,7 +470,10 @@ bound. ``scan_out`` is timed the other way round, tighter than the block's
 bound. Until the top times the block flat, it must set
 ``set_max_delay 666.6 -ignore_clock_latency`` and ``set_false_path -hold`` on
 the paths into ``rst_link_n``, ``rst_fab_n`` and ``presetn`` and out of
-``scan_out``, as the block's own SDC does.
+``scan_out``, as the block's own SDC does. The gap is the functional models'
+alone. In shift the scan ports have plain budgets of 4,000 ps at 100 MHz, which
+the shift models carry as they are, so the top times its scan paths with the
+shift models and the resets held at 1.
 
 The block is handed over as the routed database and GDS with the views below,
 all written by ``make handoff`` from the routed block. The run records give the
@@ -486,8 +491,12 @@ figures measured on them.
      - abstract on the bounding box, pins on M4 to M7 and the M9 supply straps,
        obstructions over all metal of the block on M1 to M9
    * - ``d2d_bridge_ss.lib``, ``d2d_bridge_ff.lib``
-     - timing models at SS and FF, each written in a session with that one
-       corner loaded
+     - functional timing models at SS and FF, each written in a session with
+       that one corner loaded
+   * - ``d2d_bridge_shift_ss.lib``, ``d2d_bridge_shift_ff.lib``
+     - scan shift timing models at SS and FF, written the same way from the
+       shift constraints, with ``scan_en``, ``test_mode`` and the three resets
+       held at 1
    * - ``d2d_bridge.v``, ``d2d_bridge.spef``
      - routed netlist and its extracted wires, from the same extraction as the
        sign-off's (OpenROAD's, with the kit's rules and via resistances)

@@ -231,11 +231,75 @@ read it. The flow's own stages keep the router's extraction, which is the more p
 The port comparison passed 12 of 12 figures at each corner (largest difference +9.43 ps, AXI
 inputs at SS, within 12 ps), and ``check_abstract`` passed.
 
+Scan shift models, run handoff-2
+--------------------------------
+
+Run handoff-2 adds timing models of scan shift at SS and FF (``d2d_bridge_shift_ss.lib`` and
+``d2d_bridge_shift_ff.lib``), on the routed block of route-13 (DEF SHA-256 0b4ed237). Each is
+written in a session of its own, with only that corner loaded, from the shift constraints without
+input drivers (``constraints/d2d_bridge.handoff_shift.sdc``), so ``scan_en``, ``test_mode`` and the
+three resets are held at 1 as on the tester. ``check_handoff_ports`` now runs per mode. In shift it
+compares the scan ports of each chain's domain (chains 0 to 5 on ``clk_link``, 6 to 14 on
+``clk_fab``, 15 on ``pclk``, 4,000 ps budgets at 100 MHz) and the PHY outputs, which keep their
+235 ps budget in shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - flat with OCV, SS (ps)
+     - model - flat, SS (ps)
+     - flat with OCV, FF (ps)
+     - model - flat, FF (ps)
+   * - scan, clk_link, in setup / hold
+     - 5612.11 / 63.51
+     - +8.46 / +8.42
+     - 5776.18 / 26.52
+     - +3.05 / +2.80
+   * - scan, clk_link, out
+     - 5465.69 / 157.80
+     - +2.53 / +5.52
+     - 5693.96 / 71.33
+     - +1.41 / +1.55
+   * - scan, clk_fab, in
+     - 5561.68 / 55.06
+     - +10.25 / +10.27
+     - 5744.93 / 18.36
+     - +4.52 / +4.36
+   * - scan, clk_fab, out
+     - 5468.39 / 110.62
+     - +5.60 / +6.13
+     - 5701.05 / 51.79
+     - +2.30 / +0.94
+   * - scan, pclk, in
+     - 5638.39 / 75.65
+     - +6.91 / +6.79
+     - 5745.25 / 36.84
+     - +2.99 / +2.65
+   * - scan, pclk, out
+     - 5515.58 / 241.96
+     - +2.58 / +3.11
+     - 5694.78 / 110.27
+     - +1.02 / +1.54
+   * - PHY outputs
+     - 9421.39 / 83.01
+     - +4.83 / +5.70
+     - 9604.72 / 39.26
+     - +0.57 / +1.12
+
+Both shift corners passed 14 of 14 figures within 12 ps, and the functional ones 12 of 12 again.
+The model reads better by the same half spread of the reference register's arrivals as in
+``func``. The tightest shift figure is hold at the ``clk_fab`` scan inputs at FF (18.4 ps with
+OCV). Fed the functional SS model's figures in place of the shift model's, the check failed as
+it should ("shift ss FAIL, 1 of 24 figures"), which also showed that its count of figures was
+wrong for groups present on one side only. That count is fixed.
+
 Not checked
 -----------
 
 The reset and scan ports are left out of the port comparison, because the models drop their
-``-to`` exceptions (integration notes, section "Hand-off"). There is no shift-mode timing model.
+``-to`` exceptions (integration notes, section "Hand-off"). In shift the scan ports carry no
+exception, so the shift models time them as the block's own constraints do.
 The written SDC keeps the reference registers picked at SS, while the sign-off picks them again
 at FF, so FF port figures from the SDC can differ from the sign-off's by the spread at those
 registers. The GDS was checked only for shapes in the notch, not against the DEF. Whether a top's

@@ -390,3 +390,23 @@ deck runs in the whole sign-off.
      - kit deck: pass
      - 16,025 (sign-off)
      - `Sign-off <signoff.rst>`_
+   * - handoff-2
+     - 97a240a (route-13)
+     - scan shift timing models and the port comparison per mode
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Hand-off views <handoff.rst>`_
+   * - power-10
+     - 5c63b6e (route-13)
+     - sign-off's power and ir checks tried again (--only power,ir)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Sign-off <signoff.rst>`_

@@ -414,3 +414,15 @@ Worst paths at sign-off (``scripts/worst_paths.py``):
      - u_apb_regs.hs_state_q[1]
 
 ``signoff run --release`` was not run, since the verdict is not PASS.
+
+Power and IR tried again, run power-10
+--------------------------------------
+
+Run power-10 is ``signoff run signoff/d2d_bridge.toml --only power,ir --out
+build/signoff/power10`` on route-13 (commit 5c63b6e, the same signoff 1.6d). Both checks stopped
+as before, after 626 s::
+
+    OPEN  power        0 of 1 items passed, 626 s
+            error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+
+Both rows stay open as tool items in ``signoff/pending``.
