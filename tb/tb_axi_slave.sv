@@ -427,6 +427,8 @@ module tb_axi_slave
       bvalid <= 0;
       rvalid <= 0;
     end else begin
+      bit head_taken;
+
       // Address write channel
       if (trace && awvalid)
         bench_note($sformatf("m_axi_: AW valid, seen %0d ready %0d addr %012h", aw_seen != null, awready, awaddr));
@@ -602,12 +604,15 @@ module tb_axi_slave
         end
       end
 
-      w_head_aw_taken = 1;
+      // Nonblocking like the ready registers: wready reads this flag, and the DUT samples wready
+      // on the same edge, so a blocking update races the DUT's load enable
+      head_taken = 1;
       foreach (wjobs[j])
         if (wjobs[j].m_beats <= int'(wjobs[j].ax.len)) begin
-          w_head_aw_taken = wjobs[j].aw_accepted;
+          head_taken = wjobs[j].aw_accepted;
           break;
         end
+      w_head_aw_taken <= head_taken;
       awready_reg <= chance(set.awready_percent);
       wready_reg <= chance(set.wready_percent);
       arready <= chance(set.arready_percent);
