@@ -72,3 +72,28 @@ nak_netlist: $(CELL_MODELS_COPIED)
 	done
 	$(PYTHON) scripts/check_nak_loop.py --status $(SIM_DIR)/nak_netlist/status.txt \
 	  $(foreach seed,$(NAK_SEEDS),$(SIM_DIR)/nak_netlist/link_errors_$(seed).log)
+
+# The bench's runs on the RTL from random start states: the bridge runs in two states with each of
+# its registers and memories drawn under the start seed (1000 times the start plus the run's number)
+BENCH_STARTS ?= 1 2
+BENCH_JOBS ?= 4
+BENCH_DIR := $(SIM_DIR)/bench_random
+BENCH_ENTRIES := $(shell seq 1 $$($(PYTHON) scripts/bench_entries.py design.json --count))
+BENCH_LOGS := $(foreach entry,$(BENCH_ENTRIES),$(foreach start,$(BENCH_STARTS),$(BENCH_DIR)/entry$(entry)_start$(start).log))
+BENCH_SIM := poppy sim --threads 1 --seed 1 --timescale 1ns/1ps --top d2d_bridge_tb \
+  -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/cells/ao22x1.sv $(SIM_MACROS) $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES)
+
+.PHONY: bench_random
+
+bench_random:
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	$(MAKE) --no-print-directory -j $(BENCH_JOBS) $(BENCH_LOGS)
+	$(PYTHON) scripts/check_bench_random.py --entries $(words $(BENCH_ENTRIES)) --starts $(words $(BENCH_STARTS)) $(BENCH_LOGS)
+
+# A failing run still writes its log, which ends with the exit status for the check
+$(BENCH_DIR)/entry%.log:
+	entry=$(word 1,$(subst _start, ,$*)); start=$(word 2,$(subst _start, ,$*)); \
+	$(SIM_MEASURE) $(BENCH_SIM) --two-state=random:$$((1000 * start + entry)) --two-state-module d2d_bridge \
+	  $$($(PYTHON) scripts/bench_entries.py design.json --entry $$entry) > $@ 2>&1; \
+	echo "exit status $$?" >> $@; tail -2 $@
