@@ -178,7 +178,7 @@ endef
 # model tests. Each step is run, its result is written down, and the last line counts them.
 SIGNOFF := signoff run signoff/d2d_bridge.toml -j 8
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-bench ci-flow ci-early ci-sim ci-equivalence ci-model
+CI_STEPS := ci-bench ci-random ci-flow ci-early ci-sim ci-equivalence ci-model
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -194,6 +194,8 @@ ci:
 
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+
+ci-random: bench_random
 
 ci-flow: check_floorplan check_routed check_layout gds picture
 
