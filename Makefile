@@ -229,7 +229,7 @@ signoff:
 signoff-run:
 	$(SIGNOFF) --out $(SIGNOFF_DIR) --record
 
-PROJECT_CHECKS := check_routed check_layout scan_shift reset_sim nak_netlist equivalence check_handoff \
+PROJECT_CHECKS := bench_random check_routed check_layout scan_shift reset_sim nak_netlist equivalence check_handoff \
   check_macro_power check_ir
 
 # Every check runs, and the last lines list the failed ones
