@@ -458,3 +458,39 @@ sign-off run is now ``+test=reset_fab,reset_flush +seed=9``, so the sign-off
 sweeps every reset over every link cycle of the flush. The miss above is
 closed by this change, and the sign-off's bench, coverage and mutant figures
 for it are in the record of run signoff-7.
+
+Random start in the project's simulator
+---------------------------------------
+
+The random start had run only in the sign-off's simulator. ``make bench_random`` now runs the
+twelve bench runs of design.json on the RTL in the project's simulator as well, each from two
+start states: the bridge runs in two states, with every register and memory drawn under a start
+seed of 1000 times the start plus the run's number, and the bench around it in four states.
+``scripts/check_bench_random.py`` passes only if every run ends in BENCH PASS with exit status 0,
+and if the two starts of each run print different start state hashes.
+
+The first runs (random-1, the bench of commit 5c63b6e, start seeds 1 to 12 and 101 to 112, scratch
+scripts) passed 22 of 24. ``backpressure,fast_fabric`` failed from both starts, and also from an
+all-zero and an all-one two-state start, while the same run in four states from X passed::
+
+    BENCH FAIL m_axi_: W beat 0 of write id 1 (far 7) addr 0x500000680000 has wrong data or strobes (at 1646.958 ns)
+    BENCH FAIL m_axi_: WLAST 1 on beat 0 of a 2-beat write (at 1646.958 ns)
+
+The fault was the bench's. In the slave mode that raises AWREADY only with WVALID, ``wready`` is a
+continuous assignment that reads ``w_head_aw_taken``, and the slave updated that flag with a
+blocking assignment in its clock process. The DUT samples ``m_axi_wready`` on the same edge for
+its W output register's load enable, so the result depended on which process ran first. With the
+two-state part scheduled after the bench, the DUT took the flag's new value, advanced a beat that
+the bench did not count, and every later beat was one off. The flag is now updated nonblocking,
+like the ready registers beside it (commit 04cd7bc). The four-state run is unchanged by the fix
+(92 W beats before AWREADY, at the same time, before and after).
+
+Run random-2 is ``make bench_random`` on commit 00e1947 (the same bench as 04cd7bc), four runs at a
+time on one thread each: 24 of 24 runs passed, with 24 different start hashes, in 3 min 53 s. The
+longest runs are ``reset_fab,reset_flush`` (182 and 191 s) and
+``reset_sweep,reset_handshakes,reset_overlap`` (about 65 s). Fed two copies of each random-1 log
+as the two starts, the check failed as it should, on the twelve repeated hashes and the two
+failing runs ("FAIL, 24 runs of 24, 14 faults").
+
+The two-state mode of the simulator is marked there as a trial. The bench's own checks, the RTL's
+assertions and the scoreboard are on as in every other run.
