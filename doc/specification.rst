@@ -770,7 +770,9 @@ The specification and a Python reference model come first. Two Murphi models
 follow, one of the link protocol's messages and one of the ``id_remap``
 pipeline cycle by cycle, run by ``make model`` outside CI. The SystemVerilog
 testbench models the far die and the fabric from this specification and runs
-in Verilator for sign-off. It carries AXI protocol assertions on all four AXI
+in Verilator for sign-off. ``make bench_random`` runs the same twelve runs in
+the project's simulator, each from two random start states of the bridge. It
+carries AXI protocol assertions on all four AXI
 ports (both dies' views), a scoreboard of exactly one response per accepted
 request, and the NAK loop assertion (first replayed beat within 10 link
 cycles). The crossings carry an assertion that each synchronized Gray bus
