@@ -6,6 +6,9 @@ SDC_SHIFT ?= constraints/d2d_bridge.shift.sdc
 RTL_FILES ?= rtl/d2d_pkg.sv $(filter-out rtl/d2d_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= /opt/eda/bin/python3
+# The layout and synthesis scripts find the ASAP7 platform here
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 -include model/model.mk
 include tools/tools.mk
