@@ -410,3 +410,23 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Sign-off <signoff.rst>`_
+   * - random-1
+     - 5c63b6e
+     - bench runs from random start states in the project's simulator (scratch scripts), 22 of 24 pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
+   * - random-2
+     - 00e1947
+     - make bench_random, 24 of 24 pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_

@@ -39,8 +39,13 @@ notch of 156.6 x 81.6 um blocked, and the routed block's cells, taps and macros 
 
 Figures are from the whole sign-off signoff-7, run by `make signoff` on a clean checkout of commit
 400d6b1, whose layout is identical to run route-13 (same DEF), and from the project checks of that
-same `make signoff`, unless a row names another run. Later commits change only run records,
-documents, pictures and the wording of `signoff/pending`. Run records are in [runs/](runs/runs.rst).
+same `make signoff`, unless a row names another run. Release 1.0 is tagged on commit 5c63b6e. Later
+commits leave the RTL, constraints and layout alone. They add timing models of scan shift (run
+handoff-2), fix a race in the bench's AXI slave and add the bench's runs from random start states in
+the project's simulator (run random-2), and retry the sign-off's power check (run power-10). The
+sign-off's lock, design, bench, coverage and mutant checks passed again on the changed bench, in the
+CI run of commit 7f236c9 (survivor: mutant 31). No whole sign-off has run since signoff-7. Run
+records are in [runs/](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,6 +69,8 @@ documents, pictures and the wording of `signoff/pending`. Run records are in [ru
 | coverage, lines and branches | 90% | 100.0% and 100.0% | signoff-7 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor: mutant 31) | signoff-7 |
 | hand-off views against the flat block | within tolerance | LEF pins and obstructions pass; port slacks within 12 ps at SS and FF; hand-off SDC, netlist and SPEF within 0.2 ps of the sign-off's worst slacks | signoff-7 |
+| scan shift timing models against the flat block | within tolerance | scan and PHY output port slacks within 10.3 ps at SS and FF (14 of 14 figures a corner) | handoff-2 |
+| bench from random start states in the project's simulator | pass | 24 of 24 runs (twelve runs, two starts each, 24 different start states) | random-2 |
 | cells | about 80,000 placed | 74,678 synthesized, 95,084 after layout | route-13 |
 
 ## What is closed and what is open
@@ -84,7 +91,8 @@ Open:
   check (`make check_macro_power`) stand in. A diagnostic run on route-9 with a scratch copy of the
   limits at 0.001 mW per macro (run power-9p, not committed) let the sign-off solve the drop: 2.35%
   on VDD and 2.21% on VSS, where the own solve read 2.73% and 2.33%. That run is a diagnosis, not a
-  sign-off of the committed configuration.
+  sign-off of the committed configuration. Tried again on route-13 in run power-10, the check stops
+  in the same way.
 - `signoff run ... --release` was not run, since the sign-off does not pass. Release 1.0 goes out from
   route-13 with the two tool items listed, and the block is not signed off.
 - The reset sweeps cover every pclk cycle of a register handshake, every link cycle of the flush after
@@ -95,8 +103,11 @@ Open:
   The 16-cycle wait before a flush request is derived for fabric clocks down to about 300 MHz, and
   the withdrawn request is simulated at a 1.2 GHz fabric clock only. The Murphi model of the link
   protocol was not extended to the withdrawn flush request.
-- The random start runs only in Verilator, and the RTL's own assertions are off until every reset has
-  been applied and the link is up.
+- The random start now runs in both simulators. In the project's simulator the bridge runs in two
+  states, a mode that the simulator marks as a trial. Its first runs found a race in the bench's AXI
+  slave (a flag read by `wready` was updated blocking on the clock edge), which failed the
+  backpressure run there and is fixed. The RTL's own assertions are off until every reset has been
+  applied and the link is up.
 - The bench's INIT-gap allowance after a fabric restart (200 link cycles) is an estimate: the interface
   gives no upper bound on the flush.
 - Mutant 31 survives in signoff-7 (bit 6 of `u_rx_checker.seq_distance` stuck at 0 in the in-sequence
@@ -107,8 +118,8 @@ Open:
   cells' pins and takes the macros as their LEF pins. The gate simulations of the project run without
   delays, and the scan test shifts only (no capture).
 - The timing models cannot carry the `-to` exceptions of the reset and scan ports, and the ASAP7 LEF
-  cannot state the L outline; the integration notes say what the chip must do for both. There is no
-  timing model for shift mode.
+  cannot state the L outline; the integration notes say what the chip must do for both. The shift
+  models carry the scan ports as the block times them.
 - The flow's own stages time on the router's extraction, which reads about 9% more capacitance than the
   sign-off's, so the flow's slacks are pessimistic (setup +12.9 ps in the flow against +20.5 ps at
   sign-off on route-13). The hand-off SPEF is the sign-off's extraction.
@@ -119,9 +130,10 @@ The test command is `make ci` (`.ci/run` installs what it needs and calls it). I
 lock, design, bench, coverage and mutant checks, the flow from synthesis through detailed routing, the
 ECO and the GDS with the floorplan, routed-database and layout checks, the early sign-off on the placed
 DEF, scan shift, reset and NAK-loop simulations on the routed netlist, equivalence of the final netlist,
-and the reference model's tests, and ends with a line counting the steps that passed and failed. The
-last clean-clone run (`.ci/run` with an empty HOME on a fresh clone) passed all six steps in 1,133 s on
-commit ca11515; later commits change only the README, run records and `signoff/pending`'s wording.
+the bench's runs from random start states, and the reference model's tests, and ends with a line
+counting the steps that passed and failed. The last clean-clone run (`.ci/run` with an empty HOME and
+an empty environment on a fresh clone) passed all seven steps in 1,597 s on commit 7f236c9; later
+commits change only the README and run records.
 
 | command | what it does |
 |---|---|
@@ -129,7 +141,8 @@ commit ca11515; later commits change only the README, run records and `signoff/p
 | `make cts global_route route eco final gds` | clock trees and skew schedule, global route and repair, detailed routing, the ECO on the routed database, final views and SPEF, GDS |
 | `make check_routed check_layout picture picture_glance` | routed-database checks, layout figures at SS and FF, the layout pictures |
 | `make scan_shift reset_sim nak_netlist equivalence` | the simulations and the equivalence check |
-| `make handoff check_handoff` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC of the routed block, and their checks |
+| `make bench_random` | the bench's twelve runs on the RTL from two random start states each, in the project's simulator |
+| `make handoff check_handoff` | GDS, abstract LEF, Liberty of func and shift at SS and FF, netlist, SPEF and SDC of the routed block, and their checks |
 | `make ir_layers check_ir check_macro_power` | static drop from the bumps, split by layer and held to 3%, and each register file's power (after a sign-off run) |
 | `make signoff` | a clean rebuild, the whole sign-off with `--record`, then the project's own checks |
 | `make model` | both Murphi models (needs the Debian package rumur; not in CI) |
