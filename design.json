@@ -76,7 +76,7 @@
     "plusargs": [
       "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=read_burst +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=link_errors +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=link_errors,seq_ahead +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=credits,credit_overflow +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=remap +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=backpressure,fast_fabric +seed=6 +verilator+rand+reset+2 +verilator+seed+6",

@@ -788,7 +788,8 @@ module d2d_bridge_tb;
       bench_fail("STATUS: fabric side still draining at the end of the run");
     if (status[2])
       bench_fail("STATUS: inbound overflow flagged");
-    if (u_down.corrupted_total() + u_down.dropped_count[2] + u_down.dropped_count[3] == 0 && u_far.nak_rewinds != 0)
+    if (u_down.corrupted_total() + u_down.dropped_count[2] + u_down.dropped_count[3] + u_far.ahead_sent == 0 &&
+        u_far.nak_rewinds != 0)
       bench_fail($sformatf("rx_: %0d NAKs sent with no flit toward the DUT corrupted or lost", u_far.nak_rewinds));
     bench_note($sformatf("local master: %0d issued, %0d completed, %0d SLVERR writes, %0d SLVERR reads (%0d partial), exclusive %0d/%0d",
                          u_master.issued, u_master.completed, u_master.slverr_writes, u_master.slverr_reads,
@@ -967,6 +968,88 @@ module d2d_bridge_tb;
     quiesce(20000, "after restart");
     expect_count(REG_LINK_RESTARTS, 1, 1, "LINK_RESTARTS");
     expect_count(REG_CRC_ERRORS, int'(crc_before), int'(crc_before) + 2, "CRC_ERRORS after INIT errors");
+  endtask
+
+  // CRC-good DATA flits ahead of the expected sequence number, in mid-traffic. Each goes out in
+  // place of a new DATA flit of the far die and carries AR messages that no lane issued. The DUT
+  // must count one error event, deliver none of its slots, drop every DATA flit after it and
+  // recover when the far die replays from the flit that it replaced. Distances of 64 and more
+  // never occur within the 32-flit window, so only a faulty far die sends them.
+  task automatic run_seq_ahead();
+    int distances [15] = '{1, 2, 4, 8, 16, 31, 32, 33, 63, 64, 65, 96, 112, 126, 127};
+    logic [31:0] crc_before;
+    logic [31:0] replays_before;
+    logic [1:0] nak_before;
+    int rewinds_before;
+    int ahead_before;
+    int data_before;
+    int seq_before;
+    int dropped;
+    int most_dropped;
+    int waited;
+    bring_up();
+    gen_ids(8);
+    apb_read(REG_CRC_ERRORS, crc_before);
+    apb_read(REG_NAK_REPLAYS, replays_before);
+    most_dropped = 0;
+    foreach (distances[i]) begin
+      string what;
+      what = $sformatf("seq_ahead: DATA flit %0d ahead", distances[i]);
+      nak_before = u_far.far_nak_seen;
+      rewinds_before = u_far.nak_rewinds;
+      ahead_before = u_far.ahead_sent;
+      seq_before = u_monitor.seq_errors_expected;
+
+      // Send the flit once the far die's DATA flits of this step are flowing
+      traffic(6, 8, 0, 7, 50);
+      data_before = u_far.flits_sent[FLIT_DATA];
+      waited = 0;
+      while (u_far.flits_sent[FLIT_DATA] < data_before + 2 && waited < 2000) begin
+        link_cycles(1);
+        waited++;
+      end
+      u_far.set.ahead_distance = distances[i];
+      waited = 0;
+      while (u_far.ahead_sent == ahead_before && waited < 2000) begin
+        link_cycles(1);
+        waited++;
+      end
+      if (u_far.ahead_sent == ahead_before) begin
+        bench_fail($sformatf("%s: the far die sent no new DATA flit", what));
+        u_far.set.ahead_distance = 0;
+        continue;
+      end
+
+      // One new NAK count, a replay, and no second event
+      waited = 0;
+      while (u_far.nak_rewinds == rewinds_before && waited < 200) begin
+        link_cycles(1);
+        waited++;
+      end
+      if (u_far.nak_rewinds == rewinds_before)
+        bench_fail($sformatf("%s: the DUT sent no new NAK count within 200 link cycles", what));
+      quiesce(20000, what);
+      link_cycles(100);
+      if (u_monitor.seq_errors_expected == seq_before)
+        bench_fail($sformatf("%s: the flit did not reach rx_ as out of sequence", what));
+      else if (u_monitor.miss_distance[seq_before % 64] != 8'(distances[i]))
+        bench_fail($sformatf("%s: the flit reached rx_ %0d ahead", what, u_monitor.miss_distance[seq_before % 64]));
+      if (u_far.far_nak_seen != nak_before + 2'd1 || u_far.nak_rewinds != rewinds_before + 1)
+        bench_fail($sformatf("%s: NAK count went from %0d to %0d in %0d changes, expected one step", what,
+                             nak_before, u_far.far_nak_seen, u_far.nak_rewinds - rewinds_before));
+      dropped = u_monitor.seq_errors_expected - seq_before;
+      if (dropped > most_dropped)
+        most_dropped = dropped;
+      bench_note($sformatf("%s: %0d DATA flits dropped as out of sequence", what, dropped));
+      expect_count(REG_SEQ_ERRORS, u_monitor.seq_errors_expected, u_monitor.seq_errors_expected,
+                   $sformatf("SEQ_ERRORS after a flit %0d ahead", distances[i]));
+    end
+
+    // The test must also see DATA flits dropped after the bad one, before the replay
+    if (most_dropped < 2)
+      bench_fail("seq_ahead: no DATA flit followed a flit ahead of sequence before the replay");
+    expect_count(REG_CRC_ERRORS, int'(crc_before), int'(crc_before), "CRC_ERRORS after seq_ahead");
+    expect_count(REG_NAK_REPLAYS, int'(replays_before), int'(replays_before), "NAK_REPLAYS after seq_ahead");
   endtask
 
   // Credit exhaustion, withheld credits, lost credit returns, reserved and shared kinds
@@ -1965,6 +2048,7 @@ module d2d_bridge_tb;
       "workload": run_workload();
       "read_burst": run_read_burst();
       "link_errors": run_link_errors();
+      "seq_ahead": run_seq_ahead();
       "credits": run_credits();
       "credit_overflow": run_credit_overflow();
       "fast_fabric": run_fast_fabric();

@@ -56,6 +56,7 @@ module tb_far_die
     bit reserved_check;
     bit restart_request;
     int restart_drain;
+    int ahead_distance;
   } settings_t;
 
   settings_t set = '{
@@ -89,7 +90,8 @@ module tb_far_die
     gen_random_attributes: 1,
     reserved_check: 0,
     restart_request: 0,
-    restart_drain: 0
+    restart_drain: 0,
+    ahead_distance: 0
   };
 
   localparam int RESERVED_LAG = 150;
@@ -151,6 +153,24 @@ module tb_far_die
 
   function automatic void queue_stray_ar(ax_t ax);
     stray_ar_q.push_back(ax);
+  endfunction
+
+  // DATA flits sent with a sequence number ahead of the one due
+  int ahead_sent = 0;
+
+  // AR messages at addresses that no lane issues, so that a delivered slot shows at m_axi_
+  function automatic logic [3:0][319:0] ahead_slots();
+    logic [3:0][319:0] slots;
+    ax_t ax;
+    for (int s = 0; s < 4; s++) begin
+      ax = '0;
+      ax.id = 12'hEA0 + 12'(s);
+      ax.addr = {4'hE, 28'(4 * ahead_sent + s), 16'h0};
+      ax.size = 3'd5;
+      ax.burst = 2'd1;
+      slots[s] = slot_make(SLOT_AR, 1'b0, 316'(ax));
+    end
+    return slots;
   endfunction
   int truncated = 0;
   int exclusive_pairs_done = 0;
@@ -958,7 +978,15 @@ module tb_far_die
               count++;
           if (count > 0) begin
             replay_slots[next_seq[4:0]] = slots;
-            flit = make_flit(FLIT_DATA, next_seq, slots);
+            // A flit ahead of sequence goes out in place of this one, which stays in the replay
+            // buffer, so the peer recovers only through a replay from here
+            if (set.ahead_distance != 0) begin
+              flit = make_flit(FLIT_DATA, next_seq + 8'(set.ahead_distance), ahead_slots());
+              set.ahead_distance = 0;
+              ahead_sent++;
+            end else begin
+              flit = make_flit(FLIT_DATA, next_seq, slots);
+            end
             next_seq++;
             replay_ptr = next_seq;
             return 1;

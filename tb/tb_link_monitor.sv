@@ -87,6 +87,8 @@ module tb_link_monitor
   int seq_errors_expected = 0;
   int nak_changes = 0;
   logic [7:0] dut_expected = 0;
+  // Distance from the expected number of the latest out-of-sequence DATA flits, by count
+  logic [7:0] miss_distance [64];
   longint first_sent [256];
   longint last_replay_cycle = -1;
   logic [7:0] last_replay_seq = 0;
@@ -280,10 +282,12 @@ module tb_link_monitor
       return;
     if (flit_kind == FLIT_DATA) begin
       rx_data_flits++;
-      if (flit_seq(flit) == dut_expected)
+      if (flit_seq(flit) == dut_expected) begin
         dut_expected++;
-      else
+      end else begin
+        miss_distance[seq_errors_expected % 64] = flit_seq(flit) - dut_expected;
         seq_errors_expected++;
+      end
     end
     if (flit_nak(flit) != nak_delivered) begin
       nak_changes++;
