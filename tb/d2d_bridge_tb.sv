@@ -1857,6 +1857,74 @@ module d2d_bridge_tb;
     end
   endtask
 
+  // Reset pulses at their minimum length that start at any time, not at an edge of their clock.
+  // The local master and slave leave their hold as rst_fab_n rises, so a request is on s_axi_ at
+  // the first fabric edge after it.
+  task automatic link_reset_async();
+    down_open("rst_link_n");
+    u_monitor.note_down();
+    rst_link_n = 0;
+    #(LINK_RESET_MIN * link_period);
+    rst_link_n = 1;
+  endtask
+
+  task automatic fab_reset_async();
+    down_open("rst_fab_n");
+    u_monitor.note_down();
+    rst_fab_n = 0;
+    fab_hold = 1;
+    #(FAB_RESET_MIN * fab_period);
+    rst_fab_n = 1;
+    fab_hold = 0;
+    u_master.queue_single(1, rnd_range(0, 3));
+    u_master.queue_single(0, rnd_range(0, 3));
+  endtask
+
+  // The other orders of the two resets, each in 0.05 ns steps up to 1.95 ns: rst_fab_n after
+  // rst_link_n rises, rst_link_n after rst_fab_n falls, and rst_fab_n after rst_link_n falls.
+  // The reset that starts the step is taken at an edge of its clock, the other one anywhere.
+  task automatic run_reset_overlap_orders();
+    string names [3] = '{"rst_fab_n %0.2f ns after rst_link_n rises", "rst_link_n %0.2f ns after rst_fab_n falls",
+                         "rst_fab_n %0.2f ns after rst_link_n falls"};
+    string what;
+    real offset;
+    bring_up();
+    gen_ids(4);
+    for (int order = 0; order < 3; order++)
+      for (int step = 0; step < 40; step++) begin
+        offset = 0.05 * step;
+        what = $sformatf(names[order], offset);
+        case (order)
+          0: fork
+            link_reset(LINK_RESET_MIN, 1);
+            begin
+              @(posedge rst_link_n);
+              #(offset);
+              fab_reset_async();
+            end
+          join
+          1: fork
+            fab_reset(FAB_RESET_MIN, 1);
+            begin
+              @(negedge rst_fab_n);
+              #(offset);
+              link_reset_async();
+            end
+          join
+          default: fork
+            link_reset(LINK_RESET_MIN, 1);
+            begin
+              @(negedge rst_link_n);
+              #(offset);
+              fab_reset_async();
+            end
+          join
+        endcase
+        wait_link_up(8000, what);
+        quiesce(2000, what);
+      end
+  endtask
+
   // Every reset together, each at its minimum length
   task automatic every_reset(string why);
     down_open(why);
@@ -2060,6 +2128,7 @@ module d2d_bridge_tb;
       "reset_all": run_reset_all();
       "reset_sweep": run_reset_sweep();
       "reset_overlap": run_reset_overlap();
+      "reset_overlap_orders": run_reset_overlap_orders();
       "reset_handshakes": run_reset_handshakes();
       "reset_flush": run_reset_flush();
       "init_stagger": run_init_stagger();
@@ -2129,6 +2198,7 @@ module d2d_bridge_tb;
       case (test_list[i])
         "reset_link", "reset_sweep", "reset_overlap", "reset_handshakes", "remap", "apb": watchdog_ns += 30000.0;
         "reset_flush": watchdog_ns += 250000.0;
+        "reset_overlap_orders": watchdog_ns += 50000.0;
         default: watchdog_ns += 15000.0;
       endcase
     fork
