@@ -1925,6 +1925,80 @@ module d2d_bridge_tb;
       end
   endtask
 
+  // The reset_overlap sweep at a slow fabric clock, 300 MHz unless +slow_fab_ns= gives another
+  // period, with offsets over one whole fabric period
+  task automatic run_reset_overlap_slow();
+    real fab_period_before;
+    real slow_period;
+    real offset;
+    int steps;
+    bring_up();
+    gen_ids(4);
+    if (!$value$plusargs("slow_fab_ns=%f", slow_period))
+      slow_period = 3.333;
+    fab_period_before = fab_period;
+    fab_period = slow_period;
+    fab_cycles(10);
+    steps = int'($ceil(slow_period / 0.05));
+    bench_note($sformatf("reset_overlap_slow: clk_fab period %0.3f ns, %0d steps", slow_period, steps));
+    for (int step = 0; step < steps; step++) begin
+      offset = 0.05 * step;
+      fab_reset(FAB_RESET_MIN, 1);
+      #(offset);
+      link_reset_async();
+      wait_link_up(8000, $sformatf("rst_link_n %0.2f ns after rst_fab_n at %0.3f ns", offset, slow_period));
+      quiesce(2000, $sformatf("rst_link_n %0.2f ns after rst_fab_n at %0.3f ns", offset, slow_period));
+    end
+    fab_period = fab_period_before;
+    fab_cycles(10);
+  endtask
+
+  // A second rst_link_n at each link cycle of the flush that follows the first, on an idle bridge
+  // and at a slow fabric clock (300 MHz unless +slow_fab_ns= gives another period). Some steps
+  // withdraw a request that the fabric side has already taken, and its acknowledge then reaches
+  // the link side after the reset ends, which the 16-cycle wait before a new request must cover.
+  // At 300 MHz the fabric side takes the request about 40 to 100 link cycles after the first
+  // reset, so the default steps run from 24 to 119 (+withdraw_first= and +withdraw_last=), and a
+  // sweep never goes past the first INIT.
+  task automatic run_reset_withdraw_slow();
+    real fab_period_before;
+    real slow_period;
+    int first;
+    int last;
+    bring_up();
+    gen_ids(4);
+    if (!$value$plusargs("slow_fab_ns=%f", slow_period))
+      slow_period = 3.333;
+    if (!$value$plusargs("withdraw_first=%d", first))
+      first = 24;
+    if (!$value$plusargs("withdraw_last=%d", last))
+      last = 119;
+    fab_period_before = fab_period;
+    fab_period = slow_period;
+    fab_cycles(10);
+    bench_note($sformatf("reset_withdraw_slow: clk_fab period %0.3f ns, link cycles %0d to %0d", slow_period, first,
+                         last));
+    for (int k = first; k <= last; k++) begin
+      string what;
+      what = $sformatf("second rst_link_n %0d link cycles after the first at %0.3f ns", k, slow_period);
+      link_reset(LINK_RESET_MIN, 1);
+      link_cycles(k);
+
+      // A second reset once INIT has started is outside the flush, so the sweep ends there
+      if (u_monitor.state != 0) begin
+        bench_note($sformatf("reset_withdraw_slow: the flush ended within %0d link cycles, sweep ends", k));
+        wait_link_up(8000, what);
+        quiesce(2000, what);
+        break;
+      end
+      link_reset(LINK_RESET_MIN, 1);
+      wait_link_up(8000, what);
+      quiesce(2000, what);
+    end
+    fab_period = fab_period_before;
+    fab_cycles(10);
+  endtask
+
   // Every reset together, each at its minimum length
   task automatic every_reset(string why);
     down_open(why);
@@ -2129,6 +2203,8 @@ module d2d_bridge_tb;
       "reset_sweep": run_reset_sweep();
       "reset_overlap": run_reset_overlap();
       "reset_overlap_orders": run_reset_overlap_orders();
+      "reset_overlap_slow": run_reset_overlap_slow();
+      "reset_withdraw_slow": run_reset_withdraw_slow();
       "reset_handshakes": run_reset_handshakes();
       "reset_flush": run_reset_flush();
       "init_stagger": run_init_stagger();
@@ -2199,6 +2275,7 @@ module d2d_bridge_tb;
         "reset_link", "reset_sweep", "reset_overlap", "reset_handshakes", "remap", "apb": watchdog_ns += 30000.0;
         "reset_flush": watchdog_ns += 250000.0;
         "reset_overlap_orders": watchdog_ns += 50000.0;
+        "reset_overlap_slow", "reset_withdraw_slow": watchdog_ns += 100000.0;
         default: watchdog_ns += 15000.0;
       endcase
     fork
