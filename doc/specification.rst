@@ -792,6 +792,11 @@ changes at most one bit per source edge.
    * - link_errors
      - corrupted DATA, CTRL and INIT flits, go-back-N replay, the NAK loop
        bound, replay timeout
+   * - seq_ahead
+     - CRC-good DATA flits 1 to 127 ahead of the expected number in
+       mid-traffic, each followed by a go-back-N replay: one new NAK count, no
+       slot of the flit delivered, SEQ_ERRORS, traffic completes (run with
+       link_errors)
    * - credits
      - credit exhaustion, B credits exhausted with corrupted credit-return
        CTRL flits, reserved and shared kinds
@@ -820,6 +825,17 @@ changes at most one bit per source edge.
    * - reset_overlap
      - ``rst_link_n`` falling 0 to 1.95 ns after ``rst_fab_n`` rises, in
        0.05 ns steps, over the flush acknowledge of the fabric side
+   * - reset_overlap_orders
+     - the other orders in the same steps: ``rst_fab_n`` falling after
+       ``rst_link_n`` rises, ``rst_link_n`` after ``rst_fab_n`` falls and
+       ``rst_fab_n`` after ``rst_link_n`` falls (run with reset_overlap)
+   * - reset_overlap_slow
+     - reset_overlap at a 300 MHz fabric clock, offsets 0 to 3.30 ns over
+       one fabric period (run with reset_link)
+   * - reset_withdraw_slow
+     - a second ``rst_link_n`` at each link cycle 24 to 119 after the first,
+       at a 300 MHz fabric clock, which withdraws a flush request that the
+       fabric side has taken (run with reset_link)
    * - reset_flush
      - each reset and all three together at every link cycle of the flush
        after ``rst_link_n``, up to the first INIT, one request each way in

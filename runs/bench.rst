@@ -458,3 +458,208 @@ sign-off run is now ``+test=reset_fab,reset_flush +seed=9``, so the sign-off
 sweeps every reset over every link cycle of the flush. The miss above is
 closed by this change, and the sign-off's bench, coverage and mutant figures
 for it are in the record of run signoff-7.
+
+DATA flits ahead of the expected number
+---------------------------------------
+
+Mutant 31 (bit 6 of ``seq_distance`` stuck at 0 in the in-sequence compare of ``rx_checker``)
+survived signoff-7, because no run sent a CRC-good DATA flit 64 or more sequence numbers ahead of
+the expected one. The 32-flit replay window never produces such a flit, so only a faulty far die
+can send one.
+
+The new test ``seq_ahead`` (commit e770c60) joins ``link_errors`` in the third run. With traffic
+running both ways, the far die sends a CRC-good DATA flit whose sequence number is ahead of the
+expected one by 1, 2, 4, 8, 16, 31, 32, 33, 63, 64, 65, 96, 112, 126 and 127, one distance per
+step. The flit goes out in place of the far die's next new DATA flit, which stays in its replay
+buffer, and its four slots carry AR messages at addresses that no lane issues. The DUT must drop
+it and every DATA flit that follows until the replay of the replaced flit arrives. Each step
+checks that:
+
+- the flit reached ``rx_`` exactly the given distance ahead (bench monitor),
+- the DUT's NAK count on ``tx_`` rose by exactly one, with one rewind of the far die,
+- no slot of the flit reached ``m_axi_``, and the scoreboard and data checks of all four AXI ports
+  stay on,
+- SEQ_ERRORS over APB equals the monitor's count of CRC-good DATA flits dropped out of sequence,
+- traffic completes.
+
+At the end the test also expects CRC_ERRORS and NAK_REPLAYS unchanged, and at least one step in
+which DATA flits followed the bad one before the replay. The end-of-run check that fails a run
+with NAKs on a clean link counts these flits as faults on the link.
+
+In a local Verilator build (run ahead-1) ``+test=seq_ahead`` passes for seeds 1 to 12 in 5 us of
+simulated time, about 0.6 s each. Of the 180 steps, 175 dropped between 2 and 8 DATA flits and 5
+dropped the bad flit only. For example, with seed 3::
+
+    [3155.948 ns] seq_ahead: DATA flit 64 ahead: 4 DATA flits dropped as out of sequence
+    [3320.805 ns] SEQ_ERRORS after a flit 64 ahead = 43
+
+For the mutant probe, a copy of ``rx_checker.sv`` in the build folder had the compare replaced by
+``{seq_distance[7], 1'b0, seq_distance[5:0]} == 8'd0``, and the bench was built with it in place of
+the RTL file (run ahead-2). The third run fails at the step of distance 64, and the other eleven
+runs pass::
+
+    BENCH FAIL m_axi_: read at 0xe00000240000 that the far die never issued (at 8194.259 ns)
+
+The mutant takes the flit as the expected one, delivers its four AR messages and acknowledges it,
+so the replaced flit is never replayed. With the error limit raised, ``seq_ahead`` alone goes on to
+report W beats that no longer match their writes, AR credits returned for messages that were
+never credited, and ``the DUT sent no new NAK count within 200 link cycles``. The same runs on the committed RTL pass.
+
+The other reset orders
+----------------------
+
+The test ``reset_overlap_orders`` (commit b433746) joins the eleventh run. It sweeps the three
+orders that ``reset_overlap`` leaves out, each in 0.05 ns steps from 0 to 1.95 ns, with both
+resets at their minimum length:
+
+- ``rst_fab_n`` falling after ``rst_link_n`` rises,
+- ``rst_link_n`` falling after ``rst_fab_n`` falls,
+- ``rst_fab_n`` falling after ``rst_link_n`` falls.
+
+The reset that starts a step is taken at an edge of its own clock, and the other one at any time.
+Each step expects the AW and AR that the resets queued to be taken once the link is up, and traffic
+to complete, as ``reset_overlap`` does. The local master and slave leave their hold as ``rst_fab_n``
+rises, so the queued AW and AR are on ``s_axi_`` at the first fabric edge after the reset.
+
+In the local build (run ahead-1) the test passes for seeds 1 to 12, 120 steps in 23 us of simulated
+time, about 2.6 s each. The sweep has not been seen to fail on a bad design. It still passes with
+``ACK_SETTLE_CYCLES`` set to 0, 4 or 8 in a copy of ``link_ctrl`` (seeds 1 to 3) and with the
+``link_ctrl`` of commit 400d6b1's parent (seeds 1 to 6), where ``reset_overlap`` fails with a
+settle time of 0 (at 0.85, 0.70 and 0.65 ns for seeds 1 to 3). A probe bound into ``link_ctrl``
+of a local build counted no flush request withdrawn by ``rst_link_n`` in any of these orders, nor
+in ``reset_overlap`` on the committed RTL, because the 16-cycle settle time keeps the request back
+until both resets are over. The sweep therefore shows that the other orders end as the interface
+specifies, and does not reach the withdrawn request.
+
+The withdrawn flush request at a slow fabric clock
+--------------------------------------------------
+
+Neither the requirements nor the interface give a range of fabric clocks: both name 1.2 GHz
+(833.3 ps) only. The 16-cycle settle time was derived above for fabric clocks down to about
+300 MHz. Two tests in the eighth run (commit 9e127c5) now run at a 300 MHz fabric clock, set by
+``fab_period`` as in ``fast_fabric``. A plusarg ``+slow_fab_ns=`` gives another period for local
+runs.
+
+- ``reset_overlap_slow`` is the ``reset_overlap`` sweep at a 3.333 ns fabric period, with offsets
+  from 0 to 3.30 ns in 0.05 ns steps (67 steps), one whole fabric period.
+- ``reset_withdraw_slow`` brings ``rst_link_n`` low twice on an idle bridge, the second time 24 to
+  119 link cycles after the first. Some of these steps withdraw a flush request that the fabric
+  side has already taken, and its acknowledge then reaches the link side after the reset ends,
+  which is the case the settle time is for. A step whose second reset would come after the first
+  INIT ends the sweep.
+
+The probe in ``link_ctrl`` showed that ``reset_overlap_slow`` withdraws no request at 300 MHz
+either, so only ``reset_withdraw_slow`` reaches the acknowledge of a withdrawn request. In a sweep
+of the second reset over link cycles 0 to 140 after the first (seeds 1 to 4), the old acknowledge
+was seen by the link side after the reset in 18 to 24 steps per seed, with the second reset 40 to
+100 link cycles after the first, which fixed the test's range. Counted in link cycles after the
+reset ends (the settle count):
+
+==========  =======================  ==============================
+fabric      latest rise of the old   latest cycle it is still high
+clock       acknowledge              (the link side waits for it)
+==========  =======================  ==============================
+300 MHz     7 to 8                   12
+250 MHz     8 to 10                  15
+200 MHz     12 to 13                 20
+==========  =======================  ==============================
+
+An acknowledge that is high when the count reaches 16 is waited out, since the link side requests
+only with the acknowledge low. The hazard is an old acknowledge that rises after the new request,
+so the margin is 8 cycles at 300 MHz and 3 at 200 MHz. The test was seen to fail on copies of
+``link_ctrl`` with a shorter settle time (seeds 1 to 3, the committed value is 16):
+
+=====================  ==============  ==============  ==============  =================
+test                   settle 16       settle 8        settle 4        settle 0
+=====================  ==============  ==============  ==============  =================
+reset_withdraw_slow    3 pass          3 pass          3 fail          3 fail
+reset_overlap          3 pass          3 pass          3 pass          3 fail
+reset_flush            3 pass          3 pass          3 pass          1 fail, 2 pass
+=====================  ==============  ==============  ==============  =================
+
+A settle time of 4 cycles passes every run at 1.2 GHz and fails ``reset_withdraw_slow`` at
+300 MHz, for example::
+
+    BENCH FAIL second rst_link_n 39 link cycles after the first at 3.333 ns: traffic did not
+    complete within 2000 fabric cycles
+
+In the local build (run ahead-1), with the committed RTL, ``reset_overlap_slow`` passes for seeds 1
+to 12 in 17 us and ``reset_withdraw_slow`` in 27 us of simulated time. Outside the sign-off runs,
+both were run over the whole flush (``+withdraw_first=0 +withdraw_last=250``) at lower fabric
+clocks, seeds 1 to 6 each (run withdraw-1):
+
+==========  ====================  ====================  ====================================
+fabric      reset_overlap_slow    reset_withdraw_slow   note
+clock
+==========  ====================  ====================  ====================================
+300 MHz     6 pass                6 pass                flush ends at link cycle 139
+250 MHz     6 pass                6 pass                flush ends at 139
+200 MHz     6 pass                6 pass                flush ends at 139
+150 MHz     6 pass                6 pass                flush ends at 149 to 159
+125 MHz     6 pass                6 fail                first failing steps 113 to 197
+100 MHz     6 pass                6 fail                first failing steps 129 to 162
+==========  ====================  ====================  ====================================
+
+At 125 MHz and below the withdrawn request hangs the fabric side as before the settle time was
+added. The flush sequencers of seed 1 at 125 MHz, from the probe::
+
+    41283.361  link    FLUSH_REQUEST at settle count 17 after the first rst_link_n
+    41299.896  fabric  FLUSH_DRAIN on that request
+    41348.629  link    the second rst_link_n acts, FLUSH_IDLE, request withdrawn
+    41361.949  link    FLUSH_REQUEST again at count 17
+    41363.896  fabric  FLUSH_ACKED on the old request, whose gap it never saw
+    41365.945  link    takes that acknowledge at count 23, FLUSH_CLEAR
+    41387.896  fabric  FLUSH_DRAIN again, waiting for a request that never comes
+    41481.163  far die link up, while AWREADY and ARREADY stay low
+
+The request is low for about 14 ns, less than two fabric cycles, and the acknowledge of the
+withdrawn one arrives after the new request, at count 23. The interface bound of 4 link and 3
+fabric cycles gives 40 link cycles at 125 MHz, so this agrees with the derivation, which is
+conservative by about a factor of two. The failures are outside the clock of the specification and
+are not in the sign-off runs.
+
+The local build takes the scratch clock-gate model of the build folder, and every probe, mutant and
+settle-time copy stayed in the build folder.
+
+==========  ======================================  ==========  ===========  =================
+run entry   tests                                   before      after        simulated time
+==========  ======================================  ==========  ===========  =================
+3           link_errors, seq_ahead                  0.6 s       1.1 s        5 us to 10 us
+8           reset_link, reset_overlap_slow,         0.5 s       3.8 s        4 us to 49 us
+            reset_withdraw_slow
+11          reset_sweep, reset_handshakes,          4.8 s       7.7 s        47 us to 69 us
+            reset_overlap, reset_overlap_orders
+all twelve  (added together)                        25.9 s      32.7 s
+==========  ======================================  ==========  ===========  =================
+
+The times are wall times of one local build, four runs at a time, both columns measured
+one after the other on the same machine. All twelve entries pass on the committed RTL. The total
+is now closer to the 40 s that the sign-off allows for all runs together.
+
+Run bench-11
+------------
+
+Run bench-11 is ``signoff run signoff/d2d_bridge.toml -j 4 --only
+lock,design,bench,coverage,mutants --out build/signoff/bench11`` on commit 9e127c5, from the
+worktree of that commit (757 s). It ended SIGNOFF PARTIAL with four checks passed::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        17 of 17 items passed, 399 s
+    PASS  coverage     8 of 8 items passed, 413 s
+    PASS  mutants      2 of 2 items passed, 755 s
+
+====================  ==========  ======================  =====
+figure                signoff-7   bench-11                bar
+====================  ==========  ======================  =====
+lines                 100%        100% (1,448 of 1,448)   90%
+branches              100%        100% (593 of 593)       90%
+mutants, all          29 of 30    30 of 30                26
+mutants, control      20 of 20    20 of 20                14
+====================  ==========  ======================  =====
+
+Mutant 31 is now caught by ``test=link_errors,seq_ahead,seed=3``, and no mutant survives. Mutant 8
+is proved equivalent and mutant 10 is set aside by the sign-off's rule, as in signoff-7. The
+sign-off measured 33.3 s of RTL simulation for the twelve runs (figure ``rtl_simulation_s``). The
+lock check did not compare anything, because the worktree has no ``../shared/lock``, and gate
+simulation of the new runs on the netlists was not run.
