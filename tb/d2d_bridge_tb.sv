@@ -788,7 +788,8 @@ module d2d_bridge_tb;
       bench_fail("STATUS: fabric side still draining at the end of the run");
     if (status[2])
       bench_fail("STATUS: inbound overflow flagged");
-    if (u_down.corrupted_total() + u_down.dropped_count[2] + u_down.dropped_count[3] == 0 && u_far.nak_rewinds != 0)
+    if (u_down.corrupted_total() + u_down.dropped_count[2] + u_down.dropped_count[3] + u_far.ahead_sent == 0 &&
+        u_far.nak_rewinds != 0)
       bench_fail($sformatf("rx_: %0d NAKs sent with no flit toward the DUT corrupted or lost", u_far.nak_rewinds));
     bench_note($sformatf("local master: %0d issued, %0d completed, %0d SLVERR writes, %0d SLVERR reads (%0d partial), exclusive %0d/%0d",
                          u_master.issued, u_master.completed, u_master.slverr_writes, u_master.slverr_reads,
@@ -967,6 +968,88 @@ module d2d_bridge_tb;
     quiesce(20000, "after restart");
     expect_count(REG_LINK_RESTARTS, 1, 1, "LINK_RESTARTS");
     expect_count(REG_CRC_ERRORS, int'(crc_before), int'(crc_before) + 2, "CRC_ERRORS after INIT errors");
+  endtask
+
+  // CRC-good DATA flits ahead of the expected sequence number, in mid-traffic. Each goes out in
+  // place of a new DATA flit of the far die and carries AR messages that no lane issued. The DUT
+  // must count one error event, deliver none of its slots, drop every DATA flit after it and
+  // recover when the far die replays from the flit that it replaced. Distances of 64 and more
+  // never occur within the 32-flit window, so only a faulty far die sends them.
+  task automatic run_seq_ahead();
+    int distances [15] = '{1, 2, 4, 8, 16, 31, 32, 33, 63, 64, 65, 96, 112, 126, 127};
+    logic [31:0] crc_before;
+    logic [31:0] replays_before;
+    logic [1:0] nak_before;
+    int rewinds_before;
+    int ahead_before;
+    int data_before;
+    int seq_before;
+    int dropped;
+    int most_dropped;
+    int waited;
+    bring_up();
+    gen_ids(8);
+    apb_read(REG_CRC_ERRORS, crc_before);
+    apb_read(REG_NAK_REPLAYS, replays_before);
+    most_dropped = 0;
+    foreach (distances[i]) begin
+      string what;
+      what = $sformatf("seq_ahead: DATA flit %0d ahead", distances[i]);
+      nak_before = u_far.far_nak_seen;
+      rewinds_before = u_far.nak_rewinds;
+      ahead_before = u_far.ahead_sent;
+      seq_before = u_monitor.seq_errors_expected;
+
+      // Send the flit once the far die's DATA flits of this step are flowing
+      traffic(6, 8, 0, 7, 50);
+      data_before = u_far.flits_sent[FLIT_DATA];
+      waited = 0;
+      while (u_far.flits_sent[FLIT_DATA] < data_before + 2 && waited < 2000) begin
+        link_cycles(1);
+        waited++;
+      end
+      u_far.set.ahead_distance = distances[i];
+      waited = 0;
+      while (u_far.ahead_sent == ahead_before && waited < 2000) begin
+        link_cycles(1);
+        waited++;
+      end
+      if (u_far.ahead_sent == ahead_before) begin
+        bench_fail($sformatf("%s: the far die sent no new DATA flit", what));
+        u_far.set.ahead_distance = 0;
+        continue;
+      end
+
+      // One new NAK count, a replay, and no second event
+      waited = 0;
+      while (u_far.nak_rewinds == rewinds_before && waited < 200) begin
+        link_cycles(1);
+        waited++;
+      end
+      if (u_far.nak_rewinds == rewinds_before)
+        bench_fail($sformatf("%s: the DUT sent no new NAK count within 200 link cycles", what));
+      quiesce(20000, what);
+      link_cycles(100);
+      if (u_monitor.seq_errors_expected == seq_before)
+        bench_fail($sformatf("%s: the flit did not reach rx_ as out of sequence", what));
+      else if (u_monitor.miss_distance[seq_before % 64] != 8'(distances[i]))
+        bench_fail($sformatf("%s: the flit reached rx_ %0d ahead", what, u_monitor.miss_distance[seq_before % 64]));
+      if (u_far.far_nak_seen != nak_before + 2'd1 || u_far.nak_rewinds != rewinds_before + 1)
+        bench_fail($sformatf("%s: NAK count went from %0d to %0d in %0d changes, expected one step", what,
+                             nak_before, u_far.far_nak_seen, u_far.nak_rewinds - rewinds_before));
+      dropped = u_monitor.seq_errors_expected - seq_before;
+      if (dropped > most_dropped)
+        most_dropped = dropped;
+      bench_note($sformatf("%s: %0d DATA flits dropped as out of sequence", what, dropped));
+      expect_count(REG_SEQ_ERRORS, u_monitor.seq_errors_expected, u_monitor.seq_errors_expected,
+                   $sformatf("SEQ_ERRORS after a flit %0d ahead", distances[i]));
+    end
+
+    // The test must also see DATA flits dropped after the bad one, before the replay
+    if (most_dropped < 2)
+      bench_fail("seq_ahead: no DATA flit followed a flit ahead of sequence before the replay");
+    expect_count(REG_CRC_ERRORS, int'(crc_before), int'(crc_before), "CRC_ERRORS after seq_ahead");
+    expect_count(REG_NAK_REPLAYS, int'(replays_before), int'(replays_before), "NAK_REPLAYS after seq_ahead");
   endtask
 
   // Credit exhaustion, withheld credits, lost credit returns, reserved and shared kinds
@@ -1774,6 +1857,148 @@ module d2d_bridge_tb;
     end
   endtask
 
+  // Reset pulses at their minimum length that start at any time, not at an edge of their clock.
+  // The local master and slave leave their hold as rst_fab_n rises, so a request is on s_axi_ at
+  // the first fabric edge after it.
+  task automatic link_reset_async();
+    down_open("rst_link_n");
+    u_monitor.note_down();
+    rst_link_n = 0;
+    #(LINK_RESET_MIN * link_period);
+    rst_link_n = 1;
+  endtask
+
+  task automatic fab_reset_async();
+    down_open("rst_fab_n");
+    u_monitor.note_down();
+    rst_fab_n = 0;
+    fab_hold = 1;
+    #(FAB_RESET_MIN * fab_period);
+    rst_fab_n = 1;
+    fab_hold = 0;
+    u_master.queue_single(1, rnd_range(0, 3));
+    u_master.queue_single(0, rnd_range(0, 3));
+  endtask
+
+  // The other orders of the two resets, each in 0.05 ns steps up to 1.95 ns: rst_fab_n after
+  // rst_link_n rises, rst_link_n after rst_fab_n falls, and rst_fab_n after rst_link_n falls.
+  // The reset that starts the step is taken at an edge of its clock, the other one anywhere.
+  task automatic run_reset_overlap_orders();
+    string names [3] = '{"rst_fab_n %0.2f ns after rst_link_n rises", "rst_link_n %0.2f ns after rst_fab_n falls",
+                         "rst_fab_n %0.2f ns after rst_link_n falls"};
+    string what;
+    real offset;
+    bring_up();
+    gen_ids(4);
+    for (int order = 0; order < 3; order++)
+      for (int step = 0; step < 40; step++) begin
+        offset = 0.05 * step;
+        what = $sformatf(names[order], offset);
+        case (order)
+          0: fork
+            link_reset(LINK_RESET_MIN, 1);
+            begin
+              @(posedge rst_link_n);
+              #(offset);
+              fab_reset_async();
+            end
+          join
+          1: fork
+            fab_reset(FAB_RESET_MIN, 1);
+            begin
+              @(negedge rst_fab_n);
+              #(offset);
+              link_reset_async();
+            end
+          join
+          default: fork
+            link_reset(LINK_RESET_MIN, 1);
+            begin
+              @(negedge rst_link_n);
+              #(offset);
+              fab_reset_async();
+            end
+          join
+        endcase
+        wait_link_up(8000, what);
+        quiesce(2000, what);
+      end
+  endtask
+
+  // The reset_overlap sweep at a slow fabric clock, 300 MHz unless +slow_fab_ns= gives another
+  // period, with offsets over one whole fabric period
+  task automatic run_reset_overlap_slow();
+    real fab_period_before;
+    real slow_period;
+    real offset;
+    int steps;
+    bring_up();
+    gen_ids(4);
+    if (!$value$plusargs("slow_fab_ns=%f", slow_period))
+      slow_period = 3.333;
+    fab_period_before = fab_period;
+    fab_period = slow_period;
+    fab_cycles(10);
+    steps = int'($ceil(slow_period / 0.05));
+    bench_note($sformatf("reset_overlap_slow: clk_fab period %0.3f ns, %0d steps", slow_period, steps));
+    for (int step = 0; step < steps; step++) begin
+      offset = 0.05 * step;
+      fab_reset(FAB_RESET_MIN, 1);
+      #(offset);
+      link_reset_async();
+      wait_link_up(8000, $sformatf("rst_link_n %0.2f ns after rst_fab_n at %0.3f ns", offset, slow_period));
+      quiesce(2000, $sformatf("rst_link_n %0.2f ns after rst_fab_n at %0.3f ns", offset, slow_period));
+    end
+    fab_period = fab_period_before;
+    fab_cycles(10);
+  endtask
+
+  // A second rst_link_n at each link cycle of the flush that follows the first, on an idle bridge
+  // and at a slow fabric clock (300 MHz unless +slow_fab_ns= gives another period). Some steps
+  // withdraw a request that the fabric side has already taken, and its acknowledge then reaches
+  // the link side after the reset ends, which the 16-cycle wait before a new request must cover.
+  // At 300 MHz the fabric side takes the request about 40 to 100 link cycles after the first
+  // reset, so the default steps run from 24 to 119 (+withdraw_first= and +withdraw_last=), and a
+  // sweep never goes past the first INIT.
+  task automatic run_reset_withdraw_slow();
+    real fab_period_before;
+    real slow_period;
+    int first;
+    int last;
+    bring_up();
+    gen_ids(4);
+    if (!$value$plusargs("slow_fab_ns=%f", slow_period))
+      slow_period = 3.333;
+    if (!$value$plusargs("withdraw_first=%d", first))
+      first = 24;
+    if (!$value$plusargs("withdraw_last=%d", last))
+      last = 119;
+    fab_period_before = fab_period;
+    fab_period = slow_period;
+    fab_cycles(10);
+    bench_note($sformatf("reset_withdraw_slow: clk_fab period %0.3f ns, link cycles %0d to %0d", slow_period, first,
+                         last));
+    for (int k = first; k <= last; k++) begin
+      string what;
+      what = $sformatf("second rst_link_n %0d link cycles after the first at %0.3f ns", k, slow_period);
+      link_reset(LINK_RESET_MIN, 1);
+      link_cycles(k);
+
+      // A second reset once INIT has started is outside the flush, so the sweep ends there
+      if (u_monitor.state != 0) begin
+        bench_note($sformatf("reset_withdraw_slow: the flush ended within %0d link cycles, sweep ends", k));
+        wait_link_up(8000, what);
+        quiesce(2000, what);
+        break;
+      end
+      link_reset(LINK_RESET_MIN, 1);
+      wait_link_up(8000, what);
+      quiesce(2000, what);
+    end
+    fab_period = fab_period_before;
+    fab_cycles(10);
+  endtask
+
   // Every reset together, each at its minimum length
   task automatic every_reset(string why);
     down_open(why);
@@ -1965,6 +2190,7 @@ module d2d_bridge_tb;
       "workload": run_workload();
       "read_burst": run_read_burst();
       "link_errors": run_link_errors();
+      "seq_ahead": run_seq_ahead();
       "credits": run_credits();
       "credit_overflow": run_credit_overflow();
       "fast_fabric": run_fast_fabric();
@@ -1976,6 +2202,9 @@ module d2d_bridge_tb;
       "reset_all": run_reset_all();
       "reset_sweep": run_reset_sweep();
       "reset_overlap": run_reset_overlap();
+      "reset_overlap_orders": run_reset_overlap_orders();
+      "reset_overlap_slow": run_reset_overlap_slow();
+      "reset_withdraw_slow": run_reset_withdraw_slow();
       "reset_handshakes": run_reset_handshakes();
       "reset_flush": run_reset_flush();
       "init_stagger": run_init_stagger();
@@ -2045,6 +2274,8 @@ module d2d_bridge_tb;
       case (test_list[i])
         "reset_link", "reset_sweep", "reset_overlap", "reset_handshakes", "remap", "apb": watchdog_ns += 30000.0;
         "reset_flush": watchdog_ns += 250000.0;
+        "reset_overlap_orders": watchdog_ns += 50000.0;
+        "reset_overlap_slow", "reset_withdraw_slow": watchdog_ns += 100000.0;
         default: watchdog_ns += 15000.0;
       endcase
     fork
