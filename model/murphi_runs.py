@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Run the Murphi models under rumur, in the design configuration and with each rule switched off."""
+"""Run the Murphi models under rumur, in the design configuration and with each rule switched off.
+
+A run expected to pass that fails is a miss of the design or the model, and the script exits 1.
+"""
 
 import argparse
 import pathlib
@@ -11,6 +14,14 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent
 LINK = ROOT / "murphi" / "link_protocol.m"
 REMAP = ROOT / "murphi" / "id_remap.m"
+FLUSH = ROOT / "murphi" / "flush_handshake.m"
+
+# fabric clocks other than 1.2 GHz, in ticks of 1/6 ns
+FAB_300MHZ = {"FAB_PERIOD": 20, "HYPER": 20, "PHASES": 4}
+FAB_200MHZ = {"FAB_PERIOD": 30, "HYPER": 60, "PHASES": 2}
+FAB_150MHZ = {"FAB_PERIOD": 40, "HYPER": 40, "PHASES": 4}
+NO_SKEW = {"SKEW": "false"}
+CANDIDATE = {"RESTART_IN_INIT": "true", "SETTLE_ON_RESTART": "true"}
 
 # name, model, constant overrides, expected result ("pass" or a message the verifier must print)
 RUNS = [
@@ -19,6 +30,19 @@ RUNS = [
     ("link_resets", LINK, {"NMSG0": 1, "NMSG1": 0, "RESETS": 3}, "pass"),
     ("remap_depth3", REMAP, {"DEPTH": 3}, "pass"),
     ("remap_depth2", REMAP, {"DEPTH": 2}, "pass"),
+    # The RTL's rules fail in both runs below. With its skew, the synchronizer lets
+    # FLUSH_RELEASE start INIT on a fallen acknowledge before the restart of the same fabric
+    # edge shows. Without it, a request raised on a fabric restart has no settle wait and
+    # can take the acknowledge that the fabric side gives its old request after a reset.
+    ("flush_design", FLUSH, {}, "pass"),
+    ("flush_design_no_skew", FLUSH, NO_SKEW, "pass"),
+    # with the synchronized fabric reset one cycle longer than its minimum
+    ("flush_design_no_skew_reset3", FLUSH, {**NO_SKEW, "RESET_EDGES": 3}, "pass"),
+    # with two rules that the RTL does not have
+    ("flush_candidate", FLUSH, CANDIDATE, "pass"),
+    ("flush_candidate_resets3", FLUSH, {**CANDIDATE, "RESETS": 3}, "pass"),
+    ("flush_candidate_300mhz", FLUSH, {**CANDIDATE, **FAB_300MHZ}, "pass"),
+    ("flush_candidate_200mhz", FLUSH, {**CANDIDATE, **FAB_200MHZ}, "pass"),
     # each rule of the design removed once, so that every check is seen to fail
     ("link_no_down_hold", LINK, {"NMSG0": 2, "NMSG1": 0, "RESETS": 1, "TIMED_FLUSH": "false"},
      "ACK beyond the flits sent"),
@@ -30,6 +54,17 @@ RUNS = [
     ("remap_no_forward", REMAP, {"FORWARD": "false"}, 'invariant "one normal entry per far ID" failed'),
     ("remap_hit_keeps_valid", REMAP, {"HIT_SETS_VALID": "false"},
      'invariant "every outstanding request owned by one entry with its far ID" failed'),
+    ("flush_candidate_no_settle_wait", FLUSH, {**CANDIDATE, "SETTLE_WAIT": "false"},
+     "link side clears for a request that the fabric side has not drained for"),
+    ("flush_candidate_no_restart_in_flush", FLUSH, {**CANDIDATE, "RESTART_IN_FLUSH": "false"},
+     'liveness property "both sides come up" violated'),
+    ("flush_candidate_no_restart_in_init", FLUSH, {**CANDIDATE, "RESTART_IN_INIT": "false"},
+     'liveness property "both sides come up" violated'),
+    ("flush_candidate_no_settle_on_restart", FLUSH, {**CANDIDATE, "SETTLE_ON_RESTART": "false"},
+     "link side clears for a request that the fabric side has not drained for"),
+    # below the fabric clock range of the settle wait
+    ("flush_candidate_150mhz", FLUSH, {**CANDIDATE, **FAB_150MHZ},
+     "request after the settle wait with an acknowledge of an earlier request possible"),
 ]
 
 
@@ -70,6 +105,16 @@ def run(name, source, overrides, expected, build, threads, limit):
 
     states = re.search(r"(\d+) states, (\d+) rules fired", output)
     summary = f"{states.group(1)} states" if states else "no state count"
+    found = re.search(r"error trace for the error:\s*\n\s*(.+)|(liveness property \".*\" violated):",
+                      output)
+    if found:
+        trace = output[found.end():]
+        steps = len(re.findall(r"^(?:Startstate|Rule) .* fired\.$", trace, flags=re.M))
+        ticks = len(re.findall(r'^Rule "tick".* fired\.$', trace, flags=re.M))
+        message = (found.group(1) or found.group(2)).strip()
+        if expected not in message:
+            summary += f", error '{message}'"
+        summary += f", counterexample of {steps} steps" + (f" ({ticks} ticks)" if ticks else "")
     if timed_out:
         return False, f"{name}: timed out after {limit} s ({summary})"
     if expected == "pass":
@@ -85,7 +130,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/model")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--limit", type=int, default=300, help="seconds per run")
+    parser.add_argument("--limit", type=int, default=600, help="seconds per run")
     parser.add_argument("names", nargs="*", help="runs to do, all by default")
     args = parser.parse_args()
 
