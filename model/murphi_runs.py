@@ -30,13 +30,14 @@ RUNS = [
     ("link_resets", LINK, {"NMSG0": 1, "NMSG1": 0, "RESETS": 3}, "pass"),
     ("remap_depth3", REMAP, {"DEPTH": 3}, "pass"),
     ("remap_depth2", REMAP, {"DEPTH": 2}, "pass"),
-    # The RTL's rules fail in both runs below. With its skew, the synchronizer lets
-    # FLUSH_RELEASE start INIT on a fallen acknowledge before the restart of the same fabric
-    # edge shows. Without it, a request raised on a fabric restart has no settle wait and
-    # can take the acknowledge that the fabric side gives its old request after a reset.
+    # The RTL's rules, of which only the last run passes. With the synchronized fabric reset
+    # at its minimum of 2 cycles, a request raised on a fabric restart has no settle wait and
+    # can take the acknowledge that the fabric side gives its old request out of reset. With
+    # a longer reset, the skew of the synchronizer still lets FLUSH_RELEASE start INIT on a
+    # fallen acknowledge before the restart of the same fabric edge shows.
     ("flush_design", FLUSH, {}, "pass"),
     ("flush_design_no_skew", FLUSH, NO_SKEW, "pass"),
-    # with the synchronized fabric reset one cycle longer than its minimum
+    ("flush_design_reset3", FLUSH, {"RESET_EDGES": 3}, "pass"),
     ("flush_design_no_skew_reset3", FLUSH, {**NO_SKEW, "RESET_EDGES": 3}, "pass"),
     # with two rules that the RTL does not have
     ("flush_candidate", FLUSH, CANDIDATE, "pass"),
