@@ -766,9 +766,10 @@ the upper bound of 1,420 inputs). The share is of the 16,025 um2 of standard cel
 Verification plan
 -----------------
 
-The specification and a Python reference model come first. Two Murphi models
-follow, one of the link protocol's messages and one of the ``id_remap``
-pipeline cycle by cycle, run by ``make model`` outside CI. The SystemVerilog
+The specification and a Python reference model come first. Three Murphi
+models follow, one of the link protocol's messages, one of the flush handshake
+on both clocks and one of the ``id_remap`` pipeline cycle by cycle, run by
+``make model`` outside CI. The SystemVerilog
 testbench models the far die and the fabric from this specification and runs
 in Verilator for sign-off. It carries AXI protocol assertions on all four AXI
 ports (both dies' views), a scoreboard of exactly one response per accepted
@@ -871,5 +872,27 @@ fixes as switches (13-bit exclusive IDs, requests blocked behind an
 exclusive with their far ID, forwarding from stage 2, and a hit that keeps a
 released entry valid), so that each can be shown to be needed.
 
-Both models are run by ``make model``, and their results go into the run
+The flush handshake model follows ``link_ctrl`` and the fabric side's flush
+sequencer in ``in_crossing`` register by register, with the two-flop
+synchronizers between them. Time runs in ticks of 1/6 ns, so the link clock
+has an edge every 4 ticks and the fabric clock every 5 (1.2 GHz), 20 (300
+MHz), 30 (200 MHz) or 40 (150 MHz). A synchronizer flop that samples within
+one tick of a change of its input may take either value, and the two bits of
+one synchronizer resolve on their own. ``rst_link_n``, ``rst_fab_n`` and the
+far die's restart come at any tick, two or three of them in a run, and each
+synchronized reset lasts at least the 2 cycles that section "Resets" derives.
+The 16-cycle wait before a flush request is counted exactly. Its assumption,
+that a request raised after the wait finds no acknowledge of an earlier
+request set or on its way and that the fabric side no longer sees the
+withdrawn request, is checked as a property rather than taken as given. The
+128-cycle quiet time may end at any point after the 16-cycle wait, the INIT
+exchange with the far die takes 4 link cycles or more, and the drain of the
+ports takes any time. The model checks that ``link_ctrl`` clears and releases
+only for a request that the fabric side has drained for, and that from every
+state, once the resets have ended, the link comes up and the fabric side
+leaves its drain. The two ``link_ctrl`` rules added after RTL freeze (the
+settle wait and the restart seen between acknowledge and INIT) each have a
+switch that restores the earlier rule.
+
+All three models are run by ``make model``, and their results go into the run
 records.
