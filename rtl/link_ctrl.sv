@@ -97,8 +97,14 @@ module link_ctrl
 
   assign ack_settled = down_count_q >= 8'(ACK_SETTLE_CYCLES);
 
+  // A fabric restart that sends us back to FLUSH_IDLE starts the count again: the fabric side
+  // can acknowledge the withdrawn request out of its reset, and the new request must wait that out.
+  logic restart_idle;
+
+  assign restart_idle = (state_next == FLUSH_IDLE) & (state_q != FLUSH_IDLE);
+
   always_ff @(posedge clk_link) begin
-    if (rst | (state_q == UP)) begin
+    if (rst | (state_q == UP) | restart_idle) begin
       down_count_q <= '0;
     end else if (!down_done) begin
       down_count_q <= down_count_q + 8'd1;
@@ -146,13 +152,22 @@ module link_ctrl
           state_next = INIT_UNHEARD;
         end
       end
+      // The two bits of the fabric synchronizer can resolve a link cycle apart, so the acknowledge
+      // can fall before the restart of the same fabric reset shows, and we leave FLUSH_RELEASE
+      // without it. A restart seen while we send INIT starts the flush again. In the heard state
+      // a good DATA or CTRL flit is taken as the link comes up, so the restart waits out its
+      // check cycle as in UP.
       INIT_UNHEARD: begin
-        if (heard_init | unheard_init) begin
+        if (fab_restart_sync) begin
+          state_next = FLUSH_IDLE;
+        end else if (heard_init | unheard_init) begin
           state_next = INIT_HEARD;
         end
       end
       INIT_HEARD: begin
-        if (heard_init | other_flit) begin
+        if (fab_restart_sync & ~flit_good) begin
+          state_next = FLUSH_IDLE;
+        end else if (heard_init | other_flit) begin
           state_next = UP;
         end
       end
