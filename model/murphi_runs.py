@@ -21,7 +21,8 @@ FAB_300MHZ = {"FAB_PERIOD": 20, "HYPER": 20, "PHASES": 4}
 FAB_200MHZ = {"FAB_PERIOD": 30, "HYPER": 60, "PHASES": 2}
 FAB_150MHZ = {"FAB_PERIOD": 40, "HYPER": 40, "PHASES": 4}
 NO_SKEW = {"SKEW": "false"}
-CANDIDATE = {"RESTART_IN_INIT": "true", "SETTLE_ON_RESTART": "true"}
+# the rules of link_ctrl before the restart in INIT and the settle wait on a restart
+OLD_RULES = {"RESTART_IN_INIT": "false", "SETTLE_ON_RESTART": "false"}
 
 # name, model, constant overrides, expected result ("pass" or a message the verifier must print)
 RUNS = [
@@ -30,20 +31,24 @@ RUNS = [
     ("link_resets", LINK, {"NMSG0": 1, "NMSG1": 0, "RESETS": 3}, "pass"),
     ("remap_depth3", REMAP, {"DEPTH": 3}, "pass"),
     ("remap_depth2", REMAP, {"DEPTH": 2}, "pass"),
-    # The RTL's rules, of which only the last run passes. With the synchronized fabric reset
-    # at its minimum of 2 cycles, a request raised on a fabric restart has no settle wait and
-    # can take the acknowledge that the fabric side gives its old request out of reset. With
-    # a longer reset, the skew of the synchronizer still lets FLUSH_RELEASE start INIT on a
-    # fallen acknowledge before the restart of the same fabric edge shows.
     ("flush_design", FLUSH, {}, "pass"),
     ("flush_design_no_skew", FLUSH, NO_SKEW, "pass"),
-    ("flush_design_reset3", FLUSH, {"RESET_EDGES": 3}, "pass"),
-    ("flush_design_no_skew_reset3", FLUSH, {**NO_SKEW, "RESET_EDGES": 3}, "pass"),
-    # with two rules that the RTL does not have
-    ("flush_candidate", FLUSH, CANDIDATE, "pass"),
-    ("flush_candidate_resets3", FLUSH, {**CANDIDATE, "RESETS": 3}, "pass"),
-    ("flush_candidate_300mhz", FLUSH, {**CANDIDATE, **FAB_300MHZ}, "pass"),
-    ("flush_candidate_200mhz", FLUSH, {**CANDIDATE, **FAB_200MHZ}, "pass"),
+    ("flush_design_resets3", FLUSH, {"RESETS": 3}, "pass"),
+    ("flush_design_300mhz", FLUSH, FAB_300MHZ, "pass"),
+    ("flush_design_200mhz", FLUSH, FAB_200MHZ, "pass"),
+    # the rules before the restart in INIT and the settle wait on a restart: with the
+    # synchronized fabric reset at its minimum of 2 cycles, a request raised on a fabric
+    # restart has no settle wait and can take the acknowledge that the fabric side gives its
+    # old request out of reset; with a 3-cycle reset, the skew of the synchronizer lets
+    # FLUSH_RELEASE start INIT on a fallen acknowledge before the restart of the same fabric
+    # edge shows; without skew and with a 3-cycle reset they pass
+    ("flush_old_rules", FLUSH, OLD_RULES,
+     "link side clears for a request that the fabric side has not drained for"),
+    ("flush_old_rules_no_skew", FLUSH, {**OLD_RULES, **NO_SKEW},
+     "link side clears for a request that the fabric side has not drained for"),
+    ("flush_old_rules_reset3", FLUSH, {**OLD_RULES, "RESET_EDGES": 3},
+     'liveness property "both sides come up" violated'),
+    ("flush_old_rules_no_skew_reset3", FLUSH, {**OLD_RULES, **NO_SKEW, "RESET_EDGES": 3}, "pass"),
     # each rule of the design removed once, so that every check is seen to fail
     ("link_no_down_hold", LINK, {"NMSG0": 2, "NMSG1": 0, "RESETS": 1, "TIMED_FLUSH": "false"},
      "ACK beyond the flits sent"),
@@ -55,16 +60,16 @@ RUNS = [
     ("remap_no_forward", REMAP, {"FORWARD": "false"}, 'invariant "one normal entry per far ID" failed'),
     ("remap_hit_keeps_valid", REMAP, {"HIT_SETS_VALID": "false"},
      'invariant "every outstanding request owned by one entry with its far ID" failed'),
-    ("flush_candidate_no_settle_wait", FLUSH, {**CANDIDATE, "SETTLE_WAIT": "false"},
+    ("flush_no_settle_wait", FLUSH, {"SETTLE_WAIT": "false"},
      "link side clears for a request that the fabric side has not drained for"),
-    ("flush_candidate_no_restart_in_flush", FLUSH, {**CANDIDATE, "RESTART_IN_FLUSH": "false"},
+    ("flush_no_restart_in_flush", FLUSH, {"RESTART_IN_FLUSH": "false"},
      'liveness property "both sides come up" violated'),
-    ("flush_candidate_no_restart_in_init", FLUSH, {**CANDIDATE, "RESTART_IN_INIT": "false"},
+    ("flush_no_restart_in_init", FLUSH, {"RESTART_IN_INIT": "false"},
      'liveness property "both sides come up" violated'),
-    ("flush_candidate_no_settle_on_restart", FLUSH, {**CANDIDATE, "SETTLE_ON_RESTART": "false"},
+    ("flush_no_settle_on_restart", FLUSH, {"SETTLE_ON_RESTART": "false"},
      "link side clears for a request that the fabric side has not drained for"),
     # below the fabric clock range of the settle wait
-    ("flush_candidate_150mhz", FLUSH, {**CANDIDATE, **FAB_150MHZ},
+    ("flush_design_150mhz", FLUSH, FAB_150MHZ,
      "request after the settle wait with an acknowledge of an earlier request possible"),
 ]
 

@@ -20,7 +20,7 @@
 --   RESET_EDGES edges of its clock (4 cycles at the port give 2 after the synchronizer).
 --   The quiet-time counter counts exactly up to ACK_SETTLE_CYCLES (16). The 128-cycle
 --   quiet time (down_done) ends at a free point after that, and the INIT exchange with
---   the far die (INIT_UNHEARD and INIT_HEARD, which both ignore the fabric side) takes
+--   the far die (INIT_UNHEARD and INIT_HEARD, one state here) takes
 --   INIT_CYCLES link cycles or more. Both are far longer in the design, and the model
 --   allows every longer wait.
 --   The drain of the ports takes any time, and a fabric reset leaves them idle. A good
@@ -28,8 +28,8 @@
 --
 -- Properties: a request raised after the settle wait finds no acknowledge of an earlier
 -- request set or in flight, and the fabric side no longer sees the withdrawn request
--- (the assumption that ACK_SETTLE_CYCLES rests on; in the RTL, FLUSH_IDLE entered on a
--- fabric restart has no settle wait). link_ctrl enters FLUSH_CLEAR and FLUSH_RELEASE only for a
+-- (the assumption that ACK_SETTLE_CYCLES rests on; without SETTLE_ON_RESTART, FLUSH_IDLE
+-- entered on a fabric restart has no settle wait). link_ctrl enters FLUSH_CLEAR and FLUSH_RELEASE only for a
 -- request that the fabric side has drained for: a ghost number follows each link_req
 -- pulse through the synchronizer, the fabric side records the one it drained on, and a
 -- low pulse that the synchronizer missed joins two requests into one.
@@ -48,18 +48,19 @@ const
   RESETS: 2;
   MAX_REQUEST: 7;
 
-  -- design switches; the design is SETTLE_WAIT and RESTART_IN_FLUSH both true
+  -- design switches; the design has all four true
   SETTLE_WAIT: true;
   RESTART_IN_FLUSH: true;
 
   -- the two bits of one synchronizer may resolve differently on one edge
   SKEW: true;
 
-  -- rules that the RTL does not have: a fabric restart seen during INIT starts the flush
-  -- again, and a fabric restart that sends link_ctrl back to FLUSH_IDLE restarts the
-  -- quiet-time counter, so that the new request waits out the settle time
-  RESTART_IN_INIT: false;
-  SETTLE_ON_RESTART: false;
+  -- a fabric restart seen during INIT starts the flush again (in the heard state only on
+  -- an edge without a good flit), and a fabric restart that sends link_ctrl back to
+  -- FLUSH_IDLE restarts the quiet-time counter, so that the new request waits out the
+  -- settle time; both false give the rules of link_ctrl before they were added
+  RESTART_IN_INIT: true;
+  SETTLE_ON_RESTART: true;
 
 type
   tick_t: 0..HYPER-1;
@@ -149,7 +150,7 @@ begin
       return L_INIT;
     end;
   case L_INIT:
-    if RESTART_IN_INIT & restart_sync then
+    if RESTART_IN_INIT & restart_sync & !(init_heard & flit) then
       return L_IDLE;
     elsif init_heard then
       return L_UP;
