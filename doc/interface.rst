@@ -599,9 +599,14 @@ run the handshake as follows:
    withdrew reaches the link side within 4 link and 3 fabric cycles of the
    reset's end, so it is seen and waited out, never taken for the new one.
    A fabric reset shows on the link side as the restart level. Seen after
-   the acknowledge and before INIT starts, it sends the link side back to a
+   the acknowledge, before or during INIT, it sends the link side back to a
    new request, because that reset may have acknowledged the old one on its
-   reset edge and then taken the request's tail for a new one.
+   reset edge and then taken the request's tail for a new one. The restart
+   can show a link cycle after the acknowledge falls, since the two levels
+   cross in separate synchronizer bits. A request after such a restart again
+   waits 16 link cycles, and INIT again waits out the 128-cycle quiet time,
+   so that the acknowledge that the fabric side gives the old request out of
+   reset is seen first.
 #. The link side runs the INIT handshake, and the fabric side opens its ports
    when it sees the link up.
 

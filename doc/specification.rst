@@ -908,9 +908,17 @@ exchange with the far die takes 4 link cycles or more, and the drain of the
 ports takes any time. The model checks that ``link_ctrl`` clears and releases
 only for a request that the fabric side has drained for, and that from every
 state, once the resets have ended, the link comes up and the fabric side
-leaves its drain. The two ``link_ctrl`` rules added after RTL freeze (the
-settle wait and the restart seen between acknowledge and INIT) each have a
-switch that restores the earlier rule.
+leaves its drain. The four ``link_ctrl`` rules added after RTL freeze (the
+settle wait, the restart seen between acknowledge and INIT, the restart seen
+during INIT and the settle count started again on a restart) each have a
+switch that restores the earlier rule. With the last two switched off, as in
+the RTL before they were added, the model finds two hangs. With a fabric
+reset of its minimum 2 synchronized cycles right after the acknowledge, the
+request raised at once after the restart takes the acknowledge that the
+fabric side gives the old request's tail, and the fabric side then waits in
+its drain with the link up. With a longer fabric reset, the acknowledge can
+fall a link cycle before the restart of the same fabric edge shows, so INIT
+starts without the restart and the fabric side again waits in its drain.
 
 All three models are run by ``make model``, and their results go into the run
 records.
