@@ -215,6 +215,7 @@ ci-equivalence: final
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
+	$(MAKE) --no-print-directory model
 
 # Sign-off: a clean rebuild from the committed files, the whole sign-off, then the project's own checks
 SIGNOFF_DIR := build/signoff/d2d_bridge

@@ -1,4 +1,4 @@
-# Murphi models of the link protocol and the id_remap pipeline (rumur), and the reference model tests
+# Murphi models of the link protocol, the flush handshake and the id_remap pipeline (rumur), and the reference model tests
 
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 3
