@@ -699,3 +699,38 @@ is proved equivalent and mutant 10 is set aside by the sign-off's rule, as in si
 sign-off measured 33.3 s of RTL simulation for the twelve runs (figure ``rtl_simulation_s``). The
 lock check did not compare anything, because the worktree has no ``../shared/lock``, and gate
 simulation of the new runs on the netlists was not run.
+
+The restart in INIT and the settle count on a restart
+-----------------------------------------------------
+
+The flush handshake model found two hangs of the rules of commit 400d6b1 (model record, run
+murphi-1), and ``link_ctrl`` got two more rules in commit c65cc39: a fabric restart seen while INIT
+is sent returns to FLUSH_IDLE, and a return to FLUSH_IDLE starts the settle count again.
+
+Run bench-12 is ``signoff run signoff/d2d_bridge.toml -j 4 --only lock,design,bench,coverage,mutants
+--out build/signoff/bench12`` on the RTL of commit c65cc39 with the bench of commit 7fe8e9e
+(9 min 18 s). It ended SIGNOFF PARTIAL with its five checks passed::
+
+    PASS  bench        17 of 17 items passed, 206 s
+    PASS  coverage     8 of 8 items passed, 293 s
+    PASS  mutants      2 of 2 items passed, 556 s
+            note: survivor 10 (all): rtl/tx_arbiter.sv:77: u_link_ctrl.size_rres[6] stuck at 0 ...
+            note: survivor 27 (all): rtl/axi_slave_port.sv:800: u_axi_slave_port.read_retired[30] stuck at 0
+
+====================  ==========  ======================  =====
+figure                bench-11    bench-12                bar
+====================  ==========  ======================  =====
+lines                 100%        99.86% (1,450 of 1,452) 90%
+branches              100%        99.83% (594 of 595)     90%
+mutants, all          30 of 30    28 of 30                85%
+mutants, control      20 of 20    20 of 20                70%
+RTL simulation        33.3 s      25.2 s                  40 s
+====================  ==========  ======================  =====
+
+The lines and the branch that no run reaches are the new restart in INIT_HEARD
+(``rtl/link_ctrl.sv`` lines 168 and 169): no run applies ``rst_fab_n`` during the INIT exchange
+after the far die's INIT was heard. The restart in INIT_UNHEARD is reached. The mutant draw follows
+the RTL, so it changed with ``link_ctrl``. Mutant 10 (bit 6 of the R reserved share, which no legal
+register value sets) survives as before. Mutant 27 (slot 30 of the slave port's read ring never
+retired) is new to the draw and survives. The shorter simulation time is the sign-off's
+measurement on this machine, with the same twelve runs as bench-11.
