@@ -81,7 +81,7 @@
       "+test=remap +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=backpressure,fast_fabric +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=apb +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_link,reset_overlap_slow,reset_withdraw_slow +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_link,reset_fab_ack,reset_overlap_slow,reset_withdraw_slow +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_fab,reset_flush +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_all +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_sweep,reset_handshakes,reset_overlap,reset_overlap_orders +seed=11 +verilator+rand+reset+2 +verilator+seed+11",

@@ -1925,6 +1925,52 @@ module d2d_bridge_tb;
       end
   endtask
 
+  // A second rst_fab_n around the acknowledge of a flush request that the fabric side found on
+  // leaving reset. rst_fab_n is held low across rst_link_n until the link side has raised its
+  // request, and is released at a fabric edge. The acknowledge then rises at the fourth fabric edge
+  // (FAB_ACK_CYCLES), and the second pulse, at its minimum length, falls in 0.05 ns steps from three
+  // link cycles before that edge to three after it. A restart that the link side sees after taking
+  // the acknowledge must lead to a new request that the fabric side drains for, or the fabric side
+  // waits in its drain with the link up and the queued AW and AR are never taken.
+  localparam int FAB_ACK_CYCLES = 4;
+  localparam int REQUEST_WAIT_CYCLES = 24;
+
+  task automatic run_reset_fab_ack();
+    string what;
+    real ack_delay;
+    real offset;
+    bring_up();
+    gen_ids(4);
+    ack_delay = FAB_ACK_CYCLES * fab_period;
+    for (int step = 0; step <= 80; step++) begin
+      offset = 0.05 * (step - 40);
+      what = $sformatf("second rst_fab_n %0.2f ns from the acknowledge", offset);
+
+      // rst_link_n inside rst_fab_n, until the link side has raised its request
+      down_open("rst_fab_n");
+      u_monitor.note_down();
+      @(posedge clk_fab);
+      rst_fab_n <= 0;
+      fab_hold <= 1;
+      link_cycles(1);
+      link_reset(LINK_RESET_MIN, 0);
+      link_cycles(REQUEST_WAIT_CYCLES);
+
+      // Release at a fabric edge, then the second pulse around the acknowledge
+      @(posedge clk_fab);
+      rst_fab_n <= 1;
+      fab_hold <= 0;
+      #0.05;
+      u_master.queue_single(1, rnd_range(0, 3));
+      u_master.queue_single(0, rnd_range(0, 3));
+      #(ack_delay + offset - 0.05);
+      fab_reset_async();
+
+      wait_link_up(8000, what);
+      quiesce(2000, what);
+    end
+  endtask
+
   // The reset_overlap sweep at a slow fabric clock, 300 MHz unless +slow_fab_ns= gives another
   // period, with offsets over one whole fabric period
   task automatic run_reset_overlap_slow();
@@ -2203,6 +2249,7 @@ module d2d_bridge_tb;
       "reset_sweep": run_reset_sweep();
       "reset_overlap": run_reset_overlap();
       "reset_overlap_orders": run_reset_overlap_orders();
+      "reset_fab_ack": run_reset_fab_ack();
       "reset_overlap_slow": run_reset_overlap_slow();
       "reset_withdraw_slow": run_reset_withdraw_slow();
       "reset_handshakes": run_reset_handshakes();
@@ -2276,6 +2323,7 @@ module d2d_bridge_tb;
         "reset_flush": watchdog_ns += 250000.0;
         "reset_overlap_orders": watchdog_ns += 50000.0;
         "reset_overlap_slow", "reset_withdraw_slow": watchdog_ns += 100000.0;
+        "reset_fab_ack": watchdog_ns += 40000.0;
         default: watchdog_ns += 15000.0;
       endcase
     fork
