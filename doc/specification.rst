@@ -839,6 +839,12 @@ changes at most one bit per source edge.
      - a second ``rst_link_n`` at each link cycle 24 to 119 after the first,
        at a 300 MHz fabric clock, which withdraws a flush request that the
        fabric side has taken (run with reset_link)
+   * - reset_fab_ack
+     - ``rst_fab_n`` held low across ``rst_link_n`` until the link side
+       requests, then released at a fabric edge and asserted again at its
+       minimum length 2.0 ns before to 2.0 ns after the fabric side's
+       acknowledge, in 0.05 ns steps. The AW and AR queued as it rises again
+       must be taken once the link is up (run with reset_link)
    * - reset_flush
      - each reset and all three together at every link cycle of the flush
        after ``rst_link_n``, up to the first INIT, one request each way in

@@ -699,3 +699,100 @@ is proved equivalent and mutant 10 is set aside by the sign-off's rule, as in si
 sign-off measured 33.3 s of RTL simulation for the twelve runs (figure ``rtl_simulation_s``). The
 lock check did not compare anything, because the worktree has no ``../shared/lock``, and gate
 simulation of the new runs on the netlists was not run.
+
+A fabric restart at the flush acknowledge
+-----------------------------------------
+
+The flush handshake model found a hang of the earlier ``link_ctrl`` rules that needs no
+synchronizer skew (model run ``flush_old_rules_no_skew``). ``rst_link_n`` ends while ``rst_fab_n``
+is still low, the link side raises its request after the 16-cycle wait, and the fabric side, once
+released, drains and acknowledges it. ``rst_fab_n`` falls again within about one fabric cycle of
+the acknowledge. The link side still takes the acknowledge, sees the restart in FLUSH_CLEAR and
+returns to FLUSH_IDLE, and under the earlier rule requests again at once. The fabric side, out of
+its reset, takes the tail of the old request for a new one and acknowledges it. The link side takes
+that acknowledge for its new request and comes up, while the fabric side waits in FLUSH_DRAIN with
+AWREADY and ARREADY low. Commit c65cc39 restarts the settle count on every return to FLUSH_IDLE, so
+the new request waits 16 link cycles.
+
+The test ``reset_fab_ack`` (commit 2d9f933) joins the eighth run. Each of its 81 steps holds
+``rst_fab_n`` low across a ``rst_link_n`` pulse at its minimum length and for 24 link cycles after
+it, so that the link side has raised its request, and then releases ``rst_fab_n`` at a fabric edge.
+The fabric side's acknowledge rises at the fourth fabric edge after the release. A second
+``rst_fab_n`` pulse of 3.33 ns, the interface's minimum, falls from 2.0 ns before that edge to
+2.0 ns after it in 0.05 ns steps. The bench reads no signal inside the bridge, because the same runs
+go on the netlists, so the edge is found by its count. Each step must bring the link up, take the AW
+and AR that the local master queued as ``rst_fab_n`` rose, and complete traffic both ways with the
+AXI checkers and the scoreboard on, as ``reset_overlap`` does.
+
+Run flushtest-1
+---------------
+
+Run flushtest-1 built the bench locally in Verilator with the scratch clock-gate model of the build
+folder, once with the committed RTL and once with the ``link_ctrl`` of commit 7fe8e9e compiled in
+place of the RTL file (a copy in the build folder):
+
+=============================================  ==================  ==================
+runs                                           link_ctrl of        committed
+                                               7fe8e9e             link_ctrl
+=============================================  ==================  ==================
+reset_fab_ack alone, seeds 1 to 10             10 pass             10 pass
+eighth run with reset_fab_ack, seed 8          pass                pass
+=============================================  ==================  ==================
+
+The test does not fail on the earlier ``link_ctrl``. We could not make this sequence hang the RTL
+in simulation. A probe in a scratch copy of the bench followed both flush sequencers (seed 8). In
+74 of the 81 steps the link side saw the restart after taking the acknowledge and went back to
+FLUSH_IDLE, 11 times from FLUSH_CLEAR and 63 times from FLUSH_RELEASE with the committed
+``link_ctrl`` (12 and 62 with the earlier one). The earlier ``link_ctrl`` then requested again one
+link cycle later, for example (ns)::
+
+    1533.163  fabric acknowledge rises (released at 1529.827, second rst_fab_n at 1531.510)
+    1533.997  fabric FLUSH_RESET, acknowledge falls
+    1534.944  link   FLUSH_CLEAR
+    1535.610  link   FLUSH_IDLE on the restart
+    1536.276  link   FLUSH_REQUEST
+    1538.167  fabric FLUSH_DRAIN, out of reset
+    1539.835  fabric acknowledge rises, taken by the link side at 1541.604
+
+The gap in the request falls while the fabric side is still in reset, so the fabric side sees one
+request, drains for it and acknowledges it once. The committed ``link_ctrl`` waits 16 link cycles
+in FLUSH_IDLE instead, and the fabric side leaves reset with no request.
+
+The model's counterexample holds the synchronized fabric reset for two fabric cycles (asserted at
+tick 5 and released at tick 15 of one 20-tick frame). That is the least that section "Resets" of
+the specification derives for a 4-cycle pulse at the port whose first and last edges resolve late
+in the first synchronizer flop. A zero-delay simulation has no such late resolution, so a 3.33 ns
+pulse gives the fabric registers 4 reset edges, and the gap has reached the fabric side's
+synchronizer before it leaves reset. The model agrees: the earlier rules pass with a 3-edge reset
+and no skew (run ``flush_old_rules_no_skew_reset3``). As a diagnosis only, the scratch copy of the
+bench shortened the second pulse below the minimum, to 1.5, 2 and 2.5 fabric cycles for seeds 1 to
+60 and to 3 fabric cycles for seeds 1 to 8. All 188 of these runs, and the 8 runs at the minimum,
+passed on the earlier ``link_ctrl``. We did not find which further condition of the model's trace
+the bench misses.
+
+The same build gave these wall times for the eighth run, three runs each, one at a time, on a
+machine with a load of about 9 from other work:
+
+==========  ==============================================  =============  =============
+run entry   tests                                           before         after
+==========  ==============================================  =============  =============
+8           reset_link, reset_fab_ack, reset_overlap_slow,  3.4 to 3.8 s   5.2 to 5.7 s
+            reset_withdraw_slow                             (49 us)        (66 us)
+==========  ==============================================  =============  =============
+
+``signoff run signoff/d2d_bridge.toml -j 4 --only design,bench`` on commit 2d9f933 (part of
+flushtest-1) ended SIGNOFF PARTIAL with both checks passed::
+
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        17 of 17 items passed, 138 s
+
+It measured 31.9 s of RTL simulation for the twelve runs (figure ``rtl_simulation_s``), of which
+the eighth run took 5.4 s. Run bench-11 measured 33.3 s before the test was added, so the figure
+moves with the machine's load by more than the test's share of about 1.5 s.
+
+Not checked: the sign-off's gate simulation of the new test on the netlists, coverage and mutants,
+and the random-start runs in the project's simulator. The test sends no restart during INIT, so
+the restart branches of INIT_UNHEARD and INIT_HEARD are not reached by it, and the hang that needs
+synchronizer skew is not tried. The sweep runs at a 1.2 GHz fabric clock only. Because the test
+passes on the earlier ``link_ctrl`` as well, it guards the restart after the acknowledge at the
+interface's minimum reset, and is not a test of the fix.
