@@ -79,7 +79,7 @@
       "+test=link_errors,seq_ahead +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=credits,credit_overflow +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=remap +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=backpressure,fast_fabric +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=backpressure,fast_fabric,read_ring +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=apb +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_link,reset_overlap_slow,reset_withdraw_slow +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_fab,reset_flush +seed=9 +verilator+rand+reset+2 +verilator+seed+9",

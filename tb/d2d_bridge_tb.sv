@@ -1533,6 +1533,36 @@ module d2d_bridge_tb;
     bench_note($sformatf("W beats before AWREADY on m_axi_: %0d", u_slave.w_before_awready));
   endtask
 
+  // Reads of one ID with rready mostly low, so that the next read's beats reach the slave port's
+  // R lookup while the finished read's last beat still waits on s_axi_. We keep the bursts to one
+  // or two beats because only the first two beats of the next read can meet the finished read
+  // there, and only a wrong RLAST leaves a read slot live. A slot left live blocks the ring, so
+  // REMAP_DEPTH reads of another ID must then still be accepted.
+  task automatic run_read_ring();
+    int ring_reads;
+    bring_up();
+    ring_reads = TABLE_DEPTH + 16;
+    u_master.set.gen_id_base = 12'h5A5;
+    u_master.set.gen_id_count = 1;
+    u_master.set.gen_max_reads = 16;
+    u_master.set.ar_gap_percent = 0;
+    u_master.set.rready_percent = 25;
+    u_far.set.resp_latency_min = 1;
+    u_far.set.resp_latency_max = 4;
+    traffic(ring_reads, 0, 0, 1, 0);
+    quiesce(20000, "read_ring: one ID under R backpressure");
+
+    u_master.set.gen_id_base = 12'h3C3;
+    u_master.set.rready_percent = 100;
+    traffic(TABLE_DEPTH, 0, 0, 0, 0);
+    quiesce(5000, "read_ring: a full ring of reads of another ID");
+    bench_note($sformatf("read_ring: %0d reads of one ID, then %0d of another", ring_reads, TABLE_DEPTH));
+
+    u_master.set.gen_id_base = 0;
+    u_master.set.gen_id_count = 16;
+    u_master.set.gen_max_reads = 8;
+  endtask
+
   // Registers, refused writes, presetn during a credit-limit write
   task automatic run_apb();
     logic [31:0] value;
@@ -2196,6 +2226,7 @@ module d2d_bridge_tb;
       "fast_fabric": run_fast_fabric();
       "remap": run_remap();
       "backpressure": run_backpressure();
+      "read_ring": run_read_ring();
       "apb": run_apb();
       "reset_link": run_reset_link();
       "reset_fab": run_reset_fab();
