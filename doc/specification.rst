@@ -809,6 +809,11 @@ changes at most one bit per source edge.
    * - backpressure
      - random backpressure on every AXI channel, and an ``m_axi_`` slave that
        raises AWREADY only with WVALID
+   * - read_ring
+     - reads of one ID, one or two beats each, with ``rready`` mostly low, so
+       that every slot of the slave port's read table finishes while the next
+       read's beats arrive, then ``REMAP_DEPTH`` reads of another ID, which
+       must all be accepted (run with backpressure)
    * - apb
      - every register, refused writes, ``presetn`` pulsed at each pclk cycle
        of a credit-limit write and then a re-initialization

@@ -699,3 +699,98 @@ is proved equivalent and mutant 10 is set aside by the sign-off's rule, as in si
 sign-off measured 33.3 s of RTL simulation for the twelve runs (figure ``rtl_simulation_s``). The
 lock check did not compare anything, because the worktree has no ``../shared/lock``, and gate
 simulation of the new runs on the netlists was not run.
+
+Same-ID reads through the read table
+------------------------------------
+
+The sign-off's mutant check drew a mutant on the present RTL that no run caught::
+
+    survivor 27 (all): rtl/axi_slave_port.sv:800: u_axi_slave_port.read_retired[30] stuck at 0
+
+The slave port retires a read slot when its RLAST beat passes stage B of the R lookup, and frees it
+when that beat is delivered on ``s_axi_``. Between the two, the next read of the same ID must take
+the R beats. With the retired bit of slot 30 stuck, those beats still match slot 30, which is the
+oldest match. The data, ID and RLAST on ``s_axi_`` come from the beat itself, so the port shows
+nothing at first and the scoreboard sees every beat right. Only the slot tag is wrong, and it is
+wrong for at most two beats (one in the skid register, one in stage B), because slot 30 is freed
+two cycles after its last beat is delivered. When those two beats include the next read's RLAST,
+that read's slot is never freed. The read table then holds one live slot for good, the head of the
+ring stops there, and the port takes only 63 more reads. When the next read is longer, its delivered
+count is two short, which shows only if a link-down drains that read.
+
+No run made all of this happen and then looked. The backpressure run uses 8 IDs, bursts of 1 to 32
+beats and ``rready`` at 60%, so a same-ID pair with a short second read meeting the finished one is
+rare, and nothing afterwards fills the ring. A probe copy of the mutated RTL in the build folder
+counted one beat tagged to the finished slot 30 in that run, and it was not an RLAST.
+
+The new test ``read_ring`` runs after ``fast_fabric`` in the sixth run. It sends 80 reads of one
+ID, one or two beats each, with up to 16 outstanding and ``rready`` high in 25% of cycles, so that
+the ring goes round more than once and every slot finishes a read while the next read's first beats
+wait behind it. It then sends ``REMAP_DEPTH`` (64) single-beat reads of another ID with ``rready``
+high, which must all be accepted and completed within 5,000 fabric cycles. The existing scoreboard
+checks the data, response and order of every R beat in both parts.
+
+Run mutant27-1 is a local Verilator build of the bench of commit 041380e, with the scratch
+clock-gate model of the build folder. A second build takes a copy of ``axi_slave_port`` in the
+build folder with ``read_retired[30]`` held at 0 (a plusarg moves the held bit to another slot or
+to none). Neither copy is committed.
+
+==========================================================  ===========================
+build and plusargs of the sixth run                         result
+==========================================================  ===========================
+committed RTL, seeds 1 to 8                                 8 of 8 pass
+committed RTL, ``+test=read_ring`` alone, seeds 1 to 4      4 of 4 pass
+slot 30 held at 0, seeds 1 to 8                             8 of 8 fail
+slot 30 held at 0, ``+test=read_ring`` alone, seeds 1 to 4  4 of 4 fail
+each slot 0 to 63 held at 0 in turn, seed 6                 64 of 64 fail
+no slot held (same copy), seed 6                            pass
+==========================================================  ===========================
+
+Each failure is the second part of the test, for example::
+
+    BENCH FAIL read_ring: a full ring of reads of another ID: traffic did not complete within 5000
+    fabric cycles; local master: 412 of 412 issued, 0 AW and 1 AR waiting, ...
+
+The probe counted 4 beats tagged to the finished slot 30 in the new run, 2 of them RLAST. In the
+same local build the mutated copy also fails the unchanged eighth run (``reset_link`` and the
+slow-clock overlap tests), where a link-down drains a read whose delivered count is short::
+
+    BENCH FAIL s_axi_: RLAST 0 on beat 51 of a 52-beat read for id 0 (at 1130.577 ns)
+
+The sign-off's own mutant runs did not fail there when they drew the survivor. Its committed-RTL
+run of the eighth entry starts from the same state (start state hash ea59c2d6d6c786fb) as ours. We
+have not found out why the mutated runs differ, so that catch is by chance and is not counted on.
+
+The sixth run takes longer, and the other eleven are unchanged:
+
+==================================  =====================  =====================
+sixth run, local build              before                 after
+==================================  =====================  =====================
+tests                               backpressure,          backpressure,
+                                    fast_fabric            fast_fabric, read_ring
+simulated time                      5.18 us                5.99 us
+wall time, one run at a time        0.45 to 0.75 s (4)     0.53 to 0.85 s (5)
+all twelve runs added together      30.2 s                 30.8 s
+==================================  =====================  =====================
+
+Run mutant27-2 is ``signoff run signoff/d2d_bridge.toml -j 4 --only
+design,bench,coverage,mutants`` on commit 041380e, with its own output folder in the build area. It
+ended SIGNOFF PARTIAL with all four checks passed::
+
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        17 of 17 items passed, 221 s
+    PASS  coverage     8 of 8 items passed, 229 s
+    PASS  mutants      2 of 2 items passed, 574 s
+            note: survivor 10 (all): rtl/tx_arbiter.sv:77: u_link_ctrl.size_rres[6] stuck at 0 ...
+
+Mutant 27 is caught by ``test=backpressure,fast_fabric,read_ring,seed=6``. The draw gives 29 of 30
+caught over all modules (mutant 8 proved equivalent, mutant 10 survives as the bench-5 notes
+explain) and 20 of 20 in control logic. Lines read 99.86% and branches 99.83% (bar 90%). The one
+place listed as not reached is in ``link_ctrl``, the branch that takes a fabric restart in
+INIT_HEARD without a good flit, which this test does not touch. The sign-off measured 24.3 s of
+RTL simulation for the twelve runs.
+
+Not checked: the new test in the project's simulator (``make bench_random``) and in the gate
+simulations, the lock check, and a link-down that drains a longer read after a wrong tag, which
+``read_ring`` does not produce. Whether that ``link_ctrl`` branch was already missed before this
+commit was not checked.

@@ -430,3 +430,23 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Bench <bench.rst>`_
+   * - mutant27-1
+     - 041380e
+     - local bench builds, read_ring against read_retired[30] held at 0 and each other slot, 64 of 64 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
+   * - mutant27-2
+     - 041380e
+     - sign-off design, bench, coverage, mutants, all passed, 29 of 30 and 20 of 20 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
