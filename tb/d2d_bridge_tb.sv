@@ -2206,6 +2206,80 @@ module d2d_bridge_tb;
     u_down.disarm();
   endtask
 
+  // rst_fab_n at its minimum length at each link cycle of the INIT exchange, counted from the first
+  // INIT on tx_ and ending with a step in which the link was already up. The far die restarts with
+  // the DUT and ignores the DUT's INIT flits for INIT_DEAF_CYCLES, so the DUT hears the far die early
+  // and then waits in its heard state for most of the exchange. The monitor keeps its evidence of
+  // a heard INIT across a reset during the exchange, because the DUT sends heard INIT flits until
+  // the restart reaches its link side. It restarts its check for link-up RESTART_SEEN_CYCLES after
+  // the reset, when the DUT has gone down even if it came up at the reset.
+  // The DUT may send nothing for a while after it comes up, so tx_ cannot show the end of the
+  // exchange. The far die's first CTRL flit brings the DUT up within FAR_UP_CYCLES of the far die.
+  localparam int INIT_DEAF_CYCLES = 24;
+  localparam int RESTART_SEEN_CYCLES = 16;
+  localparam int FAR_UP_CYCLES = 24;
+  localparam int INIT_STEP_LIMIT = 120;
+
+  task automatic run_reset_fab_init();
+    string what;
+    int steps;
+    int far_up_cycles;
+    bit was_up;
+    bring_up();
+    gen_ids(4);
+    u_far.set.init_gap_max = 8;
+    was_up = 0;
+    steps = 0;
+    for (int k = 0; !was_up; k++) begin
+      what = $sformatf("rst_fab_n %0d link cycles after the first INIT", k);
+      if (k > INIT_STEP_LIMIT) begin
+        bench_fail($sformatf("reset_fab_init: link not up %0d link cycles after the first INIT", INIT_STEP_LIMIT));
+        break;
+      end
+
+      // Both sides restart, the far die hard of hearing
+      u_far.set.init_deaf = 1;
+      u_far.set.restart_drain = 0;
+      u_far.set.restart_request = 1;
+      link_reset(LINK_RESET_MIN, 1);
+      do
+        @(posedge clk_link);
+      while (!(tx_valid && tx_sof && tx_data[1:0] == FLIT_INIT));
+
+      fork
+        begin
+          far_up_cycles = 0;
+          repeat (k) begin
+            @(posedge clk_link);
+            if (u_far.is_up())
+              far_up_cycles++;
+          end
+          was_up = far_up_cycles >= FAR_UP_CYCLES;
+          if (was_up) begin
+            fab_reset(FAB_RESET_MIN, 1);
+          end else begin
+            down_open("rst_fab_n");
+            fab_reset(FAB_RESET_MIN, 0);
+            link_cycles(RESTART_SEEN_CYCLES);
+            u_monitor.evidence.saw_init_since_trigger = 0;
+            u_monitor.evidence.recovered = 0;
+          end
+        end
+        begin
+          link_cycles(INIT_DEAF_CYCLES);
+          u_far.set.init_deaf = 0;
+        end
+      join
+
+      wait_link_up(8000, what);
+      traffic(2, 2, 0, 3, 50);
+      quiesce(20000, what);
+      steps++;
+    end
+    u_far.set.init_gap_max = 40;
+    bench_note($sformatf("reset_fab_init: %0d steps", steps));
+  endtask
+
   // Run selection
   function automatic longint name_hash(string name);
     longint h;
@@ -2255,6 +2329,7 @@ module d2d_bridge_tb;
       "reset_handshakes": run_reset_handshakes();
       "reset_flush": run_reset_flush();
       "init_stagger": run_init_stagger();
+      "reset_fab_init": run_reset_fab_init();
       default: bench_fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2324,6 +2399,7 @@ module d2d_bridge_tb;
         "reset_overlap_orders": watchdog_ns += 50000.0;
         "reset_overlap_slow", "reset_withdraw_slow": watchdog_ns += 100000.0;
         "reset_fab_ack": watchdog_ns += 40000.0;
+        "reset_fab_init": watchdog_ns += 60000.0;
         default: watchdog_ns += 15000.0;
       endcase
     fork

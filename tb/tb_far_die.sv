@@ -32,6 +32,7 @@ module tb_far_die
     int init_gap_max;
     int peer_restart_drain;
     bit hold;
+    bit init_deaf;
     int consume_latency;
     bit [NUM_KINDS-1:0] withhold;
     int resp_latency_min;
@@ -67,6 +68,7 @@ module tb_far_die
     init_gap_max: 40,
     peer_restart_drain: 20,
     hold: 0,
+    init_deaf: 0,
     consume_latency: 4,
     withhold: '0,
     resp_latency_min: 2,
@@ -478,7 +480,7 @@ module tb_far_die
             bench_fail($sformatf("%s: peer restarted the link with no reset or restart behind it", NAME));
           restart(set.peer_restart_drain, "peer sent INIT with heard clear");
         end
-      end else if (state == S_INIT) begin
+      end else if (state == S_INIT && !set.init_deaf) begin
         heard = 1;
         peer_size = flit_credits(flit);
         peer_credit = peer_size;
