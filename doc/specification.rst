@@ -852,6 +852,13 @@ changes at most one bit per source edge.
    * - init_stagger
      - far die started 0 to 300 cycles late, each of the first 8 INITs
        corrupted
+   * - reset_fab_init
+     - ``rst_fab_n`` at its minimum length at each link cycle of the INIT
+       exchange, from the first INIT on ``tx_`` until the link is up. The far
+       die ignores the bridge's INIT for 24 link cycles, so the bridge has
+       heard the far die and waits for its reply for most of the exchange.
+       Each step ends with the link up and traffic complete both ways (run
+       with init_stagger)
 
 Project scripts cover what the sign-off command does not measure: a scan
 shift simulation through every chain, a four-state simulation in which no
