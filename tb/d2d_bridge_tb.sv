@@ -2237,7 +2237,7 @@ module d2d_bridge_tb;
         break;
       end
 
-      // Both sides restart, the far die hard of hearing
+      // Both sides restart, the far die ignoring INIT
       u_far.set.init_deaf = 1;
       u_far.set.restart_drain = 0;
       u_far.set.restart_request = 1;
