@@ -301,3 +301,49 @@ cell. Every floorplan, routed and layout check passed, with 0 router violations.
    * - standard cells, utilization of the L
      - 96,699, 70.3%
      - 95,084, 69.7%
+
+Route-14, after the restart in INIT
+-----------------------------------
+
+Commit c65cc39 gave ``link_ctrl`` the restart seen during INIT and the settle count started again on
+a restart (runs/model.rst), so the block was built again from synthesis, on the fixed box, by
+``make all`` at commit 4962465: 74,846 cells synthesized, 96,815 standard cells after layout. The
+ECO left +9.9 ps of setup on clk_link and +25.0 ps on clk_fab in the flow, hold +8.0 ps. The shift
+ECO repaired nothing (worst shift hold 7.99 ps), and its limit round found no slew or load violator
+on extracted wires. Every floorplan, routed and layout check passed, with 0 router violations. The
+routed DEF's SHA-256 begins with a8de01fe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-13
+     - route-14
+   * - setup clk_link / clk_fab (flow, SS)
+     - +12.9 / +18.6 ps
+     - +9.9 / +25.0 ps
+   * - hold (flow)
+     - +8.0 ps
+     - +8.0 ps
+   * - clk_link insertion, SS / FF
+     - 247.2 to 344.6 / 144.9 to 196.1 ps
+     - 232.2 to 323.9 / 130.5 to 179.9 ps
+   * - clk_link skew beyond the offsets, SS / FF
+     - 41.5 / 20.7 ps
+     - 36.4 / 27.0 ps
+   * - offsets replay_read, remap_compare (SS / FF)
+     - +63.2 / +33.8, +33.2 / +12.3 ps
+     - +58.8 / +29.1, +34.2 / +19.1 ps
+   * - hold buffers, SLVT
+     - 3.56%, 6.67%
+     - 4.01%, 7.27%
+   * - standard cells, utilization of the L
+     - 95,084, 69.7%
+     - 96,815, 70.1%
+   * - router violations, limit violators
+     - 0, 0
+     - 0, 0
+
+The flow's setup on clk_link is 3 ps below route-13's, on the router's extraction, which reads more
+capacitance than the sign-off's. The whole sign-off run pre14 on this layout (below and in the
+sign-off record) read +22.6 ps of setup and +7.9 ps of hold.

@@ -426,3 +426,20 @@ as before, after 626 s::
             error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
 
 Both rows stay open as tool items in ``signoff/pending``.
+
+Run pre14
+---------
+
+Run pre14 is ``signoff run signoff/d2d_bridge.toml -j 8 --out build/signoff/pre14`` on route-14,
+in the working copy at commit 4962465 (the restart in INIT, runs/model.rst), without ``--record``.
+It took 54 minutes, with other bench work running beside it, and ended::
+
+    OPEN  power        0 of 1 items passed, 965 s
+            error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+    PASS  slack        36 of 36 items passed, 857 s
+    PASS  mutants      2 of 2 items passed, 1866 s
+    SIGNOFF OPEN d2d_bridge (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +22.6 ps (clk_link, SS) and hold +7.9 ps (clk_link, FF). The power check stops as in
+power-10, so both rows stay open as tool items. Mutants were 28 of 30 with survivors 10 and 27, on
+the bench before ``read_ring`` (bench record). The release run follows on a clean checkout.
