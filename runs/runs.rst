@@ -450,3 +450,113 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Bench <bench.rst>`_
+   * - ahead-1
+     - e770c60 to 9e127c5
+     - local bench builds: seq_ahead, the other reset orders, the slow-fabric runs, each seeds 1 to 12, all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
+   * - ahead-2
+     - e770c60
+     - local bench build with the seq_distance[6] mutant: the third run fails at distance 64, the other eleven pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
+   * - withdraw-1
+     - 9e127c5
+     - local bench builds: overlap and withdrawn-request sweeps over the whole flush at 300 to 100 MHz fabric clocks, fail at 125 MHz and below
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
+   * - bench-11
+     - 9e127c5
+     - sign-off lock, design, bench, coverage, mutants: all passed, 30 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
+   * - murphi-1
+     - 663377f
+     - flush handshake model on the rules of 400d6b1: two hangs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Protocol models <model.rst>`_
+   * - model-1
+     - 4962465
+     - make model, the three models with the restart in INIT: every run as expected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Protocol models <model.rst>`_
+   * - bench-12
+     - c65cc39
+     - sign-off lock, design, bench, coverage, mutants: all passed, 99.86% / 99.83%, 28 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
+   * - flushtest-1
+     - 2d9f933
+     - local bench builds: reset_fab_ack passes on the old and the new link_ctrl
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
+   * - initreset-1
+     - ce79e00
+     - local bench builds and sign-off design, bench, coverage: reset_fab_init passes, coverage 100% / 100%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
+   * - route-14
+     - 4962465
+     - routed, ECO, limit round, GDS
+     - +9.9 / +25.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 16,154 standard cells, 96,815 cells
+     - `Routing <routing.rst>`_
+   * - pre14
+     - 4962465 (route-14)
+     - whole sign-off without --record
+     - +22.6 (sign-off)
+     - n/a
+     - +7.9 (sign-off)
+     - n/a
+     - kit deck: pass
+     - 16,154 (sign-off)
+     - `Sign-off <signoff.rst>`_
