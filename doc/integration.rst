@@ -8,8 +8,8 @@ block. This note gives what the chip needs to place and time the block, and
 what the block assumes of the PHY, the supply, the far die and the fabric. The
 ports and registers are in "Interface". Each figure names the run it comes
 from. Pins, bumps and scan chain lengths are those of run route-4, which the
-later runs kept. Clock trees and the drop are those of run route-13, the
-released layout, and the sign-off's figures are those of run signoff-7 on it
+later runs kept. Clock trees and the drop are those of run route-14, the
+released layout, and the sign-off's figures are those of run signoff-8 on it
 unless marked otherwise.
 
 
@@ -183,9 +183,9 @@ to this and must be budgeted by the chip outside the block's 3%. The PHY has
 supplies of its own and takes nothing from the block's mesh.
 
 The workload of the sign-off (writes both ways at full rate) draws about 181 mW at
-Liberty power, most of it in the 18 macros (run signoff-7, 181.0 mW). From the
-bump points above, the static drop of run route-13 is 2.82% (19.7 mV) on VDD
-and 2.18% (15.3 mV) on VSS, solved by the project's own check with the
+Liberty power, most of it in the 18 macros (run signoff-8, 182.0 mW). From the
+bump points above, the static drop of run route-14 is 2.55% (17.8 mV) on VDD
+and 2.53% (17.7 mV) on VSS, solved by the project's own check with the
 sign-off's instance power. The sign-off's own IR check does not run with the macros at
 zero added power, so that figure is the project's and not the sign-off's. On
 route-9, where a diagnostic sign-off run with 0.001 mW per macro did solve it,
@@ -201,7 +201,7 @@ The three clocks are asynchronous to each other and need no phase relation.
 corner, ``clk_fab`` (1.2 GHz) at the middle of the north edge and ``pclk``
 (200 MHz) at the middle of the west edge. To balance the chip's trees, the
 insertion delay from each clock pin to the block's register and macro clock
-pins is as follows (run route-13, extracted wires, no derates).
+pins is as follows (run route-14, extracted wires, no derates).
 
 .. list-table::
    :header-rows: 1
@@ -211,26 +211,26 @@ pins is as follows (run route-13, extracted wires, no derates).
      - sinks
      - SS earliest to latest (mean)
      - FF earliest to latest (mean)
-     - mean arrival at the port registers reported by the sign-off, SS / TT / FF (run signoff-7)
+     - mean arrival at the port registers reported by the sign-off, SS / TT / FF (run signoff-8)
    * - ``clk_link``
      - 9,298
-     - 247 to 345 ps (278)
-     - 145 to 196 ps (157)
-     - 270 / 196 / 155 ps
+     - 232 to 324 ps (259)
+     - 131 to 180 ps (147)
+     - 251 / 182 / 144 ps
    * - ``clk_fab``
      - 15,037
-     - 270 to 341 ps (302)
-     - 154 to 192 ps (176)
-     - 293 / 216 / 172 ps
+     - 278 to 357 ps (311)
+     - 162 to 202 ps (178)
+     - 302 / 221 / 175 ps
    * - ``pclk``
      - 223
-     - 177 to 193 ps (192)
-     - 100 to 109 ps (107)
-     - 186 / 134 / 105 ps
+     - 174 to 192 ps (189)
+     - 100 to 111 ps (108)
+     - 183 / 134 / 106 ps
 
 ``clk_link`` must reach every sink within 380 ps, and its skew beyond the
-planned offsets is at most 60 ps (41.5 ps at SS and 20.7 ps at FF in run
-route-13). The latest sinks are the replay macros' read clocks, which the skew
+planned offsets is at most 60 ps (36.4 ps at SS and 27.0 ps at FF in run
+route-14). The latest sinks are the replay macros' read clocks, which the skew
 schedule clocks late on purpose.
 
 
@@ -249,17 +249,17 @@ measures every group in the routed database against its corner's value.
    * - group
      - clock
      - planned SS / FF
-     - measured SS / FF (run route-13)
+     - measured SS / FF (run route-14)
      - pins
    * - replay macro read clocks
      - ``clk_link``
      - +60 / +31 ps
-     - +63.2 / +33.8 ps
+     - +58.8 / +29.1 ps
      - 8 ``rclk`` pins
    * - ``id_remap`` compare registers
      - ``clk_fab``
      - +40 / +21 ps
-     - +33.2 / +12.3 ps
+     - +34.2 / +19.1 ps
      - 128 registers
 
 The reasons are given in the specification, section "Clock tree and skew
@@ -273,7 +273,7 @@ Port budgets
 Every port budget counts from the mean clock arrival at the block's own port
 registers, not from the clock pin. The chip's timing against the block
 therefore adds the mean arrival of the table above to its own clock latency at
-the clock pin. The sign-off reported a port skew of 17.0 ps at most (``clk_fab`` at SS, run signoff-7).
+the clock pin. The sign-off reported a port skew of 16.1 ps at most (``clk_fab`` at SS, run signoff-8).
 
 .. list-table::
    :header-rows: 1

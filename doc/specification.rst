@@ -7,9 +7,9 @@ FIFO, and leaves as 256-byte flits on the PHY's TX port. Flits from the far die
 arrive on the RX port, are checked, and go back through a second SRAM FIFO to
 an AXI master on the fabric clock. A lost or corrupted flit is recovered by
 go-back-N replay from a 32-flit buffer. The block is one flat level,
-``d2d_bridge``, with 18 SRAM macros. Synthesis gives 74,678 cells, and the
-routed block holds 95,084 standard cells without taps, fill and decap after the
-tree, hold repair and the ECO (run route-13). The remap depth
+``d2d_bridge``, with 18 SRAM macros. Synthesis gives 74,846 cells, and the
+routed block holds 96,815 standard cells without taps, fill and decap after the
+tree, hold repair and the ECO (run route-14). The remap depth
 ``REMAP_DEPTH`` was planned at 128 and may lie between 32 and 160 after trial
 synthesis. The present top level sets 64, which came nearest the 80,000 placed
 cells of the plan in trial synthesis (105,757 cells at 128, 74,450 at 64).
@@ -324,7 +324,7 @@ At RTL freeze the box was sized to 261.100 x 163.188 um (42,608 um2) with a
 filled 63.5% of it at the floorplan (run placed-1). That outline stands in the
 locked limits as a goal, a bounding box of at most 42,609 um2, which run
 signoff-3 met at 42,608.4 um2. After the tree, hold repair and the ECO the
-routed block's cells, taps and macros fill 69.7% of the L (run route-13).
+routed block's cells, taps and macros fill 70.1% of the L (run route-14).
 
 The notch carries placement and routing blockages on every layer, no rows and
 no power grid. Rows are cut at the notch and around every macro (1 um halo).
@@ -594,9 +594,9 @@ kit's own mesh with both M5 and M6 at 5.4 um did not route at this utilization
 (269 router violations), while M5 alone at 5.4 um routes clean. Each bump feeds
 16 um of its M9 strap, modelled as five feed points 4 um apart.
 
-On run route-13 the static drop, solved from those feed points with the
-sign-off's instance power of 181.0 mW (run signoff-7), is 2.82% (19.7 mV) on
-VDD and 2.18% (15.3 mV) on VSS, which leaves 1.3 and 5.7 mV of the 21 mV. The sign-off's own IR check does
+On run route-14 the static drop, solved from those feed points with the
+sign-off's instance power of 182.0 mW (run signoff-8), is 2.55% (17.8 mV) on
+VDD and 2.53% (17.7 mV) on VSS, which leaves 3.2 and 3.3 mV of the 21 mV. The sign-off's own IR check does
 not run with the macros at zero added power (listed in the run records); with
 0.001 mW per macro it read 2.35% and 2.21% on route-9, where the project's
 solve read 2.73% and 2.33%.
@@ -647,7 +647,7 @@ would need hold buffers on every write input. The routed block uses these
 starting values, with which placed timing at the slow corner met (run
 placed-1).
 
-.. list-table:: Clock tree of run route-13 (extracted wires, no derates)
+.. list-table:: Clock tree of run route-14 (extracted wires, no derates)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -656,20 +656,20 @@ placed-1).
      - FF
      - limit
    * - ``clk_link`` insertion
-     - 247 to 345 ps
-     - 145 to 196 ps
+     - 232 to 324 ps
+     - 131 to 180 ps
      - at most 380 ps
    * - ``clk_link`` skew beyond the offsets
-     - 41.5 ps
-     - 20.7 ps
+     - 36.4 ps
+     - 27.0 ps
      - at most 60 ps
    * - replay macro read clocks
-     - +63.2 ps
-     - +33.8 ps
+     - +58.8 ps
+     - +29.1 ps
      - +60 / +31 ps within 15 ps
    * - ``id_remap`` compare registers
-     - +33.2 ps
-     - +12.3 ps
+     - +34.2 ps
+     - +19.1 ps
      - +40 / +21 ps within 15 ps
 
 
@@ -728,7 +728,7 @@ its 576 write inputs (about 120 um2), which is why the schedule puts offsets
 on read clocks only. A project script reports the hold area by these classes after the tree
 and the FF repair.
 
-.. list-table:: Hold buffers of run route-13
+.. list-table:: Hold buffers of run route-14
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -737,30 +737,30 @@ and the FF repair.
      - area (um2)
      - share of cells
    * - macro inputs
-     - 767
-     - 58.7
-     - 0.37%
+     - 805
+     - 62.1
+     - 0.39%
    * - scan shift
-     - 5,317
-     - 313.3
-     - 1.96%
+     - 6,053
+     - 357.2
+     - 2.21%
    * - ports
-     - 2,343
-     - 175.6
-     - 1.10%
+     - 2,657
+     - 205.1
+     - 1.27%
    * - other
      - 354
-     - 22.7
+     - 23.3
      - 0.14%
    * - total
-     - 8,781
-     - 570.4
-     - 3.56%
+     - 9,869
+     - 647.8
+     - 4.01%
 
 Scan shift took more than the estimate, mostly from the shift-mode repair
 after the ECO, which also pads chain links that met by less than its 3 ps
-margin. The macro inputs took less area than estimated (767 buffers against
-the upper bound of 1,420 inputs). The share is of the 16,025 um2 of standard cells of that run.
+margin. The macro inputs took less area than estimated (805 buffers against
+the upper bound of 1,420 inputs). The share is of the 16,154 um2 of standard cells of that run.
 
 
 Verification plan

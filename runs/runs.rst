@@ -560,3 +560,13 @@ deck runs in the whole sign-off.
      - kit deck: pass
      - 16,154 (sign-off)
      - `Sign-off <signoff.rst>`_
+   * - signoff-8
+     - ca7df52 (route-14)
+     - whole sign-off by make signoff, project checks
+     - +22.6 (sign-off)
+     - n/a
+     - +7.9 (sign-off)
+     - n/a
+     - kit deck: pass
+     - 16,154 (sign-off)
+     - `Sign-off <signoff.rst>`_

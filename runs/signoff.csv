@@ -3,15 +3,15 @@ d2d_bridge,bench_in_beats_per_kcycle,1000
 d2d_bridge,bench_out_beats_per_kcycle,1000
 d2d_bridge,bench_read_in_beats_per_kcycle,1000
 d2d_bridge,bench_read_out_beats_per_kcycle,1000
-d2d_bridge,cell_area_um2,16025
+d2d_bridge,cell_area_um2,16154.3
 d2d_bridge,core_area_um2,41667
 d2d_bridge,die_area_um2,42608.4
 d2d_bridge,excepted_endpoints,3180
 d2d_bridge,exceptions,27
-d2d_bridge,hold_slack_ns,0.007745
+d2d_bridge,hold_slack_ns,0.007879
 d2d_bridge,max_delays_ns,0.6666
 d2d_bridge,period_ns,0.6666
-d2d_bridge,setup_slack_ns,0.020534
-d2d_bridge,synth_cells,74660
+d2d_bridge,setup_slack_ns,0.022645
+d2d_bridge,synth_cells,74828
 d2d_bridge,timed_endpoints,104420
-d2d_bridge,wire_length_um,951066
+d2d_bridge,wire_length_um,955259

@@ -443,3 +443,105 @@ It took 54 minutes, with other bench work running beside it, and ended::
 Setup is +22.6 ps (clk_link, SS) and hold +7.9 ps (clk_link, FF). The power check stops as in
 power-10, so both rows stay open as tool items. Mutants were 28 of 30 with survivors 10 and 27, on
 the bench before ``read_ring`` (bench record). The release run follows on a clean checkout.
+
+Run signoff-8
+-------------
+
+``make signoff`` on a clean checkout of commit ca7df52, with the restart in INIT and the bench's
+``reset_fab_ack``, ``read_ring`` and ``reset_fab_init`` tests, whose layout came out identical to
+route-14 (DEF SHA-256 a8de01fe). Flow, sign-off and project checks took 75 minutes, and the
+sign-off ended::
+
+    PASS  bench        17 of 17 items passed, 793 s
+    PASS  coverage     8 of 8 items passed, 990 s
+    OPEN  power        0 of 1 items passed, 1006 s
+    OPEN  ir           0 of 1 items passed, 1006 s
+    PASS  slack        36 of 36 items passed, 1194 s
+    PASS  mutants      2 of 2 items passed, 1818 s
+            note: survivor 10 (all): rtl/tx_arbiter.sv:77: u_link_ctrl.size_rres[6] stuck at 0 ...
+    SIGNOFF OPEN d2d_bridge (not signed off): 26 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check but the two tool items passed. The power check stops on the zero macro power as in
+every run since power-9, so both rows stay open in ``signoff/pending``. Coverage is 100% of 1,452
+lines and 595 branches. Mutants: 29 of 30 and 20 of 20. Mutant 27 is caught by ``read_ring`` and
+mutant 8 is proved equivalent. Mutant 10 (bit 6 of the R reserved share) survives, because the
+register refuses every value that would set it (interface, "Registers"). The twelve bench runs took
+37.4 s of RTL simulation against the 40 s that the sign-off allows, so the margin is small. Port
+skew is 16.1 ps at most (``clk_fab``, SS). The figures went into ``runs/signoff.csv``.
+
+The project checks of the same ``make signoff`` all passed: the random-start runs (24 of 24),
+check_routed, check_layout, scan shift (16 chains, 24,522 flops, 4,096 shift edges), reset X
+(194,121 checks, none unknown), the NAK loop (9 link cycles worst over 152 loops), equivalence
+(EQUIVALENT, 5,900 points), check_abstract, hand-off ports (12 of 12 func and 14 of 14 shift figures
+at SS and FF), hand-off timing (6 of 6, within 2.5 ps), register-file power (7.40 to 8.31 mW) and
+the own drop (2.55% on VDD, 2.53% on VSS at 182.0 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-7 (route-13)
+     - signoff-8 (route-14)
+   * - verdict
+     - OPEN: power, ir
+     - OPEN: power, ir
+   * - setup / hold
+     - +20.5 / +7.7 ps
+     - +22.6 / +7.9 ps
+   * - own drop VDD / VSS
+     - 2.82% / 2.18%
+     - 2.55% / 2.53%
+   * - mutants, all / control
+     - 29 of 30 / 20 of 20
+     - 29 of 30 / 20 of 20
+   * - lines / branches
+     - 100% / 100%
+     - 100% / 100%
+
+Worst paths at sign-off (``scripts/worst_paths.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - clock
+     - slack (ps)
+     - startpoint
+     - endpoint
+   * - setup, func, SS
+     - clk_link
+     - 22.6
+     - u_rx_checker.port_data_q[267]
+     - u_rx_checker.crc_q[26]
+   * - setup, func, SS
+     - clk_fab
+     - 27.6
+     - m_axi_arready
+     - u_axi_master_port.u_ar_skid_gate.u_icg
+   * - setup, func, SS
+     - pclk
+     - 1304.2
+     - apb_paddr[9]
+     - u_apb_regs.u_data_gate.u_icg
+   * - setup, shift, SS
+     - crossing bound (max delay)
+     - 210.1
+     - u_in_crossing.g_queue[1].g_entry[6].value_q[2]
+     - u_in_crossing.g_queue[1].head_current_q[2]
+   * - hold, func and shift, FF
+     - clk_link
+     - 7.9
+     - u_rx_checker.port_data_q[88]
+     - u_rx_checker.port_data_q[280]
+   * - hold, func and shift, FF
+     - clk_fab
+     - 8.6
+     - u_axi_master_port.g_b_entry[0].entry_q[12]
+     - u_axi_master_port.g_b_entry[1].entry_q[12]
+   * - hold, func and shift, FF
+     - pclk
+     - 12.2
+     - u_apb_regs.cfg_bus_q[4]
+     - u_apb_regs.replay_timeout_q[4]
+
+``signoff run --release`` was not run, since the verdict is not PASS.
