@@ -570,3 +570,13 @@ deck runs in the whole sign-off.
      - kit deck: pass
      - 16,154 (sign-off)
      - `Sign-off <signoff.rst>`_
+   * - ci-8
+     - 5bd6b84
+     - clean-clone CI, seven steps passed in 1,589 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Sign-off <signoff.rst>`_

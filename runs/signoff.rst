@@ -545,3 +545,21 @@ Worst paths at sign-off (``scripts/worst_paths.py``):
      - u_apb_regs.replay_timeout_q[4]
 
 ``signoff run --release`` was not run, since the verdict is not PASS.
+
+Clean-clone CI, run ci-8
+------------------------
+
+Run ci-8 is ``.ci/run`` with an empty HOME and an empty environment on a fresh clone of commit
+5bd6b84, the record of signoff-8. It passed all seven steps in 1,589 s (26 min 29 s)::
+
+    passed ci-bench
+    passed ci-random
+    passed ci-flow
+    passed ci-early
+    passed ci-sim
+    passed ci-equivalence
+    passed ci-model
+    7 passed, 0 failed
+
+The model step now runs the three Murphi models after the reference model's tests (25 runs, every
+one as expected, the longest ``flush_design_200mhz`` at 93 s).

@@ -131,7 +131,8 @@ ECO and the GDS with the floorplan, routed-database and layout checks, the early
 DEF, scan shift, reset and NAK-loop simulations on the routed netlist, equivalence of the final netlist,
 the bench's runs from random start states, the reference model's tests and the three Murphi models,
 and ends with a line counting the steps that passed and failed. The last clean-clone run (`.ci/run`
-with an empty HOME and an empty environment on a fresh clone) is given in the run records.
+with an empty HOME and an empty environment on a fresh clone, run ci-8) passed all seven steps in
+1,589 s on commit 5bd6b84; later commits change only the README and run records.
 
 | command | what it does |
 |---|---|
