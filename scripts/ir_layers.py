@@ -28,6 +28,21 @@ def sources(args):
     print(" ".join(f"{{{x} {y}}}" for layer, x, y in points))
 
 
+def macro_power(args):
+    """Power that the specification adds to each register file, from the limits that the configuration includes."""
+    added = {}
+    with open(args.config, "rb") as handle:
+        config = tomllib.load(handle)
+    includes = config.get("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        with open(name, "rb") as handle:
+            added.update(tomllib.load(handle).get("power", {}).get("macro_mw", {}))
+    added.update(config.get("power", {}).get("macro_mw", {}))
+    if not added:
+        raise ValueError(f"{args.config}: no power.macro_mw in the configuration or its limits")
+    print(" ".join(f"{master} {mw / 1000.0:g}" for master, mw in sorted(added.items())))
+
+
 def drops(path, net):
     """Drop in mV at each cell supply pin of one solution."""
     rows = []
@@ -92,6 +107,8 @@ def main():
     feed = commands.add_parser("sources", help="print one net's feed points as a Tcl list")
     feed.add_argument("config")
     feed.add_argument("net", choices=sorted(VOLTS))
+    macros = commands.add_parser("macro_power", help="print the power added to each macro master, in watts")
+    macros.add_argument("config")
     split = commands.add_parser("table", help="print the split at the worst and the given points")
     split.add_argument("run", help="folder with base/ and one folder per group")
     split.add_argument("--point", action="append", default=[], help="NET,NAME,X,Y")
@@ -101,6 +118,8 @@ def main():
     args = parser.parse_args()
     if args.command == "sources":
         sources(args)
+    elif args.command == "macro_power":
+        macro_power(args)
     elif args.command == "check":
         return check(args)
     elif args.groups:
