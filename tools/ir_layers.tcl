@@ -31,15 +31,25 @@ while {[gets $handle line] >= 0} {
     dict set watts [lindex $fields 0] [lindex $fields 5]
 }
 close $handle
+# The specification counts 3 mW for each register file on top of its Liberty power
+set added_watts [dict create {*}$::env(IR_MACRO_POWER)]
 set found 0
+set added 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[dict exists $watts $name]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $watts $name]
+        set power [dict get $watts $name]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $added_watts $master]} {
+            set power [expr {$power + [dict get $added_watts $master]}]
+            incr added
+        }
+        set_pdnsim_inst_power -inst [$inst getName] -power $power
         incr found
     }
 }
-puts "ir: power of $found instances of [dict size $watts]"
+puts "ir: power of $found instances of [dict size $watts], $added of them with the added macro power"
+if {[dict size $added_watts] > 0 && $added == 0} { error "no instance of [dict keys $added_watts] in the layout" }
 if {$found < [dict size $watts] * 0.99} { error "instance power does not match the layout" }
 
 # Bumps: a 1.6 um square at each feed point on M9
