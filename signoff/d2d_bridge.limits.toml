@@ -10,12 +10,11 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Each register file counts at least 3 mW at full rate. Its Liberty view already charges
-# 1.345 pJ on each edge of each clock pin, about 4 mW a clock pin at 1.5 GHz, so nothing is
-# added on top of Liberty's figure.
+# The specification counts 3 mW for each register file at full rate. The sign-off adds it to
+# the power that the Liberty view gives each instance in the workload.
 [power]
-macro_mw.fakeregfile_128x64 = 0.0
-macro_mw.fakeregfile_64x64 = 0.0
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_64x64 = 3.0
 
 [timing]
 max_delay_ns = 0.6666
