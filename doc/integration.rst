@@ -177,20 +177,36 @@ corner overhang the notch, so they feed 4 and 3 points.
 
 The block keeps its static IR drop within 3% of the supply on each rail,
 measured from its own bump points, with each register file at its Liberty
-power (7.3 to 8.1 mW at full rate, above the 3 mW per macro that the
-requirement counts). The drop in the package and the chip's bump network adds
-to this and must be budgeted by the chip outside the block's 3%. The PHY has
-supplies of its own and takes nothing from the block's mesh.
+power plus the 3 mW per macro that the requirement counts at full rate. The
+drop in the package and the chip's bump network adds to this and must be
+budgeted by the chip outside the block's 3%. The PHY has supplies of its own
+and takes nothing from the block's mesh.
 
-The workload of the sign-off (writes both ways at full rate) draws about 181 mW at
-Liberty power, most of it in the 18 macros (run signoff-8, 182.0 mW). From the
-bump points above, the static drop of run route-14 is 2.55% (17.8 mV) on VDD
-and 2.53% (17.7 mV) on VSS, solved by the project's own check with the
-sign-off's instance power. The sign-off's own IR check does not run with the macros at
-zero added power, so that figure is the project's and not the sign-off's. On
-route-9, where a diagnostic sign-off run with 0.001 mW per macro did solve it,
-the sign-off read 2.35% and 2.21% against the project's 2.73% and 2.33% (run
-records, "Sign-off").
+.. list-table:: Power and static drop in the sign-off's workload (writes both ways at full rate), route-14, run power-11
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - VDD
+     - VSS
+   * - block power, 3 mW per macro included
+     - 236.3 mW
+     - 236.3 mW
+   * - of which the 18 register files (Liberty 141.1 mW and 54 mW added)
+     - 195.1 mW
+     - 195.1 mW
+   * - static drop, the sign-off's solve
+     - 2.52% (17.6 mV)
+     - 2.61% (18.3 mV)
+   * - static drop, the project's own solve (``make check_ir``)
+     - 2.83% (19.8 mV)
+     - 2.83% (19.8 mV)
+   * - left of the 3%, by the sign-off's solve
+     - 0.48 points (3.4 mV)
+     - 0.39 points (2.7 mV)
+
+Each register file draws 7.40 to 8.31 mW at Liberty power in this workload
+(``make check_macro_power``), so 10.4 to 11.3 mW with the 3 mW added.
 
 
 Clocks

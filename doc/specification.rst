@@ -522,15 +522,15 @@ rail (21 mV of the 0.7 V that the IR analysis uses). The block is one level,
 so the whole 3% is the block's own, measured from its bump points, and the
 chip budgets the drop of its package and bump network on top.
 
-The requirement counts 3 mW for each register file at full rate. The macros'
-Liberty views already charge 1.345 pJ on each edge of each clock pin, which is
-2 x 1.345 pJ x 1.5 GHz = 4.0 mW per clock pin on ``clk_link`` and 3.2 mW on
-``clk_fab``. A replay macro (both clocks on ``clk_link``) thus draws at least
-8.1 mW and a crossing macro 7.3 mW, more than the 3 mW in each case, so the
-IR analysis counts each macro at its Liberty power and adds nothing on top.
-The clock pins alone give 8 x 8.1 + 10 x 7.3 = 137 mW for the 18 macros.
+The requirement counts 3 mW for each register file at full rate in the static
+drop. The IR analysis adds that 3 mW to the power that each macro's Liberty
+view gives in the workload. The Liberty views already charge 1.345 pJ on each
+edge of each clock pin, which is 2 x 1.345 pJ x 1.5 GHz = 4.0 mW per clock pin
+on ``clk_link`` and 3.2 mW on ``clk_fab``, so a replay macro (both clocks on
+``clk_link``) draws about 8.2 mW and a crossing macro about 7.5 mW at Liberty
+power, and 11.2 and 10.5 mW with the 3 mW added.
 
-.. list-table:: Workload power, run signoff-3
+.. list-table:: Workload power on route-14, runs power-11 and signoff-9
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -539,20 +539,23 @@ The clock pins alone give 8 x 8.1 + 10 x 7.3 = 137 mW for the 18 macros.
      - macros (mW)
      - macro share
    * - Liberty power only
-     - 181.0
-     - 141.2
+     - 182.0
+     - 141.1
      - 78%
-   * - as run, with 3 mW per macro added on top
-     - 235.0
-     - 195.2
+   * - with 3 mW per macro, as the IR analysis counts
+     - 236.3
+     - 195.1
      - 83%
 
-Run signoff-3 still added the 3 mW per macro, so its drop of 4.10% on VDD and
-4.39% on VSS counted 54 mW twice. The macros draw about three quarters of the
-block's power in a few small areas. The first routed grid, with M8 and M9
-straps of each rail 40 um apart, left some macros (28 to 34 um tall) between
-two M8 straps of one rail, fed only through the standard-cell rails, and read
-a drop of 23 to 25%.
+The macros draw about four fifths of the block's power in a few small areas.
+The first routed grid, with M8 and M9 straps of each rail 40 um apart, left
+some macros (28 to 34 um tall) between two M8 straps of one rail, fed only
+through the standard-cell rails, and read a drop of 23 to 25%. Run signoff-3,
+on a denser grid, read 4.10% on VDD and 4.39% on VSS with the 3 mW per macro
+counted. For a while the limits then counted each macro at its Liberty power
+alone, on the reading that the clock-pin energy already covers the 3 mW. The
+requirement adds the 3 mW, so the limits do so again, and the present grid
+meets 3% with it (2.52% on VDD and 2.61% on VSS in run power-11).
 
 The grid is therefore built from the bumps down as a dense mesh. Splitting the
 drop by layer on the route-4 grid (run records, "Static IR drop") showed the
@@ -594,12 +597,11 @@ kit's own mesh with both M5 and M6 at 5.4 um did not route at this utilization
 (269 router violations), while M5 alone at 5.4 um routes clean. Each bump feeds
 16 um of its M9 strap, modelled as five feed points 4 um apart.
 
-On run route-14 the static drop, solved from those feed points with the
-sign-off's instance power of 182.0 mW (run signoff-8), is 2.55% (17.8 mV) on
-VDD and 2.53% (17.7 mV) on VSS, which leaves 3.2 and 3.3 mV of the 21 mV. The sign-off's own IR check does
-not run with the macros at zero added power (listed in the run records); with
-0.001 mW per macro it read 2.35% and 2.21% on route-9, where the project's
-solve read 2.73% and 2.33%.
+On run route-14 the sign-off's static drop from those feed points, with the
+workload's 236.3 mW including 3 mW per macro, is 2.52% (17.6 mV) on VDD and
+2.61% (18.3 mV) on VSS (run power-11), which leaves 3.4 and 2.7 mV of the
+21 mV. The project's own solve of the same grid and power reads 2.83% on each
+rail, about 0.2 to 0.3 points above the sign-off's, as on earlier grids.
 
 
 Clock tree and skew schedule

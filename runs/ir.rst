@@ -2,11 +2,13 @@ Static IR drop, runs route-4 to route-8
 ======================================
 
 Run signoff-3 read a static drop of 4.10% on VDD and 4.39% on VSS against 3%, with 3 mW added on
-top of each register file's Liberty power. The specification now counts each register file at its
+top of each register file's Liberty power. The specification then counted each register file at its
 Liberty power alone (about 8.1 mW for a replay macro and 7.4 mW for a crossing macro in the
-workload, since each clock pin edge costs 1.345 pJ), which takes 54 mW off the 235 mW of signoff-3.
-That alone was not expected to bring both rails under 3%, so we first looked at where the drop is
-spent.
+workload, since each clock pin edge costs 1.345 pJ), which took 54 mW off the 235 mW of signoff-3.
+That reading was wrong: the requirement counts 3 mW per macro at full rate in the static drop, on
+top of what Liberty gives, and the limits now add it again (section "Sign-off with 3 mW per register
+file" below). The sections up to there solve with the Liberty power alone. Either way the power was
+not expected to bring both rails under 3%, so we first looked at where the drop is spent.
 
 Method
 ------
@@ -214,12 +216,49 @@ shares): 2.73% (19.1 mV) on VDD, 2.32% (16.2 mV) on VSS.
 The worst VDD point now sits where a row ends beside a macro's halo, short of the next M5 strap,
 so the rails still take half of it there.
 
-Not judged by the sign-off
---------------------------
+Sign-off with 3 mW per register file, run power-11
+-----------------------------------------------
 
-The sign-off's power check stops on the specification's macro_mw of 0 (run lead-val:
-``power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero``),
-after writing its instance report, and its ir check stops with it. Both are listed as tool items
-in ``signoff/pending``. ``make check_ir`` (the own solve, held to 3%; seen to fail with the
-instance power raised by a quarter, 3.42% on VDD) and ``make check_macro_power`` stand in, and run
-in ``make signoff`` after the whole sign-off.
+Until release 1.0 the sign-off's power check stopped on the limits' macro_mw of 0 (run lead-val:
+``power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero``), and
+its ir check stopped with it, so both stood as tool items in ``signoff/pending``. The zero was the
+limits' error, not the sign-off's: the requirement counts 3 mW per macro. With macro_mw at 3.0 for
+both register files, ``signoff run signoff/d2d_bridge.toml -j 8 --only power,ir`` on route-14 (run
+power-11, 13 minutes) passed both checks::
+
+    PASS  power        5 of 5 items passed, 597 s
+    PASS  ir           2 of 2 items passed, 795 s
+    figures: power_mw=236.28
+
+    drop/VDD: 2.5177 % (at most 3), 17.6 mV at clkbuf_7_41__f_clk_link (31.941, 37.53)
+    drop/VSS: 2.6136 % (at most 3), 18.3 mV at clkbuf_leaf_4__025688_ (189.54, 105.84)
+
+The sign-off's instance report (``power/instances.tsv``) still gives each macro its Liberty power
+(7.40 to 8.31 mW) and adds the 3 mW in the solve. ``make check_ir`` now adds the same 3 mW per
+register-file instance, read from the limits (``scripts/ir_layers.py macro_power``, which fails
+when the configuration and its limits give no macro_mw), and read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - solve
+     - power
+     - VDD
+     - VSS
+   * - sign-off, power-11
+     - 236.3 mW
+     - 2.52% (17.6 mV)
+     - 2.61% (18.3 mV)
+   * - own, Liberty power alone (signoff-8)
+     - 182.0 mW
+     - 2.55% (17.8 mV)
+     - 2.53% (17.7 mV)
+   * - own, 3 mW per macro added (power-11's instance power)
+     - 236.0 mW
+     - 2.83% (19.8 mV)
+     - 2.83% (19.8 mV)
+
+The own solve stays 0.2 to 0.3 points above the sign-off's, as on route-4 and route-9, so it remains
+a conservative figure of the project. The sign-off's figure is the one that signs the block off.
+``make check_macro_power`` keeps checking each register file's Liberty power against 3 mW, as the
+project's own figure.

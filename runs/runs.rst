@@ -580,3 +580,13 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Sign-off <signoff.rst>`_
+   * - power-11
+     - 2ea5c69
+     - sign-off power and ir on route-14 with 3 mW per register file: both pass, 236.28 mW, drop 2.52% / 2.61%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Static IR drop <ir.rst>`_
