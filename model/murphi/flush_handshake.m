@@ -16,6 +16,8 @@
 --   300 MHz, two at 200 MHz. The clocks are asynchronous, so a synchronizer flop that
 --   samples within one tick of a change of its input may take either value, and with
 --   SKEW the two bits of one synchronizer resolve on their own.
+--   Nothing changes between two edges, so the model steps from one edge of either clock
+--   to the next, and events between them fire in any order before the next edge.
 --   Each reset is its synchronized form, asserted at any tick and held for at least
 --   RESET_EDGES edges of its clock (4 cycles at the port give 2 after the synchronizer).
 --   The quiet-time counter counts exactly up to ACK_SETTLE_CYCLES (16). The 128-cycle
@@ -35,7 +37,8 @@
 -- low pulse that the synchronizer missed joins two requests into one.
 -- Time always goes on, so a deadlock of the handshake shows as a failure of the
 -- liveness property: from every state, once the resets have ended, the link is UP and
--- the fabric side is in FLUSH_UP.
+-- the fabric side is in FLUSH_UP. A run that never withdraws a request that the fabric
+-- side has seen fails its cover property, so a cut that loses that case is noticed.
 
 const
   LINK_PERIOD: 4;
@@ -124,6 +127,11 @@ end;
 function fab_edge(): boolean;
 begin
   return tick % FAB_PERIOD = phase % FAB_PERIOD;
+end;
+
+function edge_at(time: tick_t): boolean;
+begin
+  return time % LINK_PERIOD = 0 | time % FAB_PERIOD = phase % FAB_PERIOD;
 end;
 
 -- link_ctrl next state; flit is a good flit checked on this edge
@@ -289,6 +297,7 @@ ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: bo
   var fab_to: fab_state_t;
   var old_request_seen: boolean;
   var drained_before: request_t;
+  var gap: 1..HYPER;
   begin
     drained_before := drained;
 
@@ -391,11 +400,18 @@ ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: bo
       restart_stage1 := sample(fab_restart, new_restart, flip_restart);
     end;
 
+    -- Nothing changes between edges, so time jumps to the next edge of either clock. A
+    -- change is near a flop only when that edge is the very next tick.
+    gap := 1;
+    while !edge_at((tick + gap) % HYPER) do
+      gap := gap + 1;
+    end;
+
     -- output registers
-    req_moved := new_req != link_req;
-    up_moved := new_up != link_up;
-    ack_moved := new_ack != fab_ack;
-    restart_moved := new_restart != fab_restart;
+    req_moved := gap = 1 & new_req != link_req;
+    up_moved := gap = 1 & new_up != link_up;
+    ack_moved := gap = 1 & new_ack != fab_ack;
+    restart_moved := gap = 1 & new_restart != fab_restart;
     if new_req != link_req then
       req_number_before := req_number;
     end;
@@ -405,7 +421,7 @@ ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: bo
     fab_ack := new_ack;
     fab_restart := new_restart;
 
-    tick := (tick + 1) % HYPER;
+    tick := (tick + gap) % HYPER;
   end;
 end;
 
@@ -536,3 +552,7 @@ end;
 
 liveness "both sides come up"
   !rst_link & !rst_fab & lstate = L_UP & fstate = F_UP;
+
+-- every run must reach the case that the settle wait is for
+cover "request withdrawn after the fabric side saw it"
+  rst_link & req_sync & (fstate = F_DRAIN | fstate = F_ACKED);
