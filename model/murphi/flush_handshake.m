@@ -11,11 +11,12 @@
 -- Abstractions, and why:
 --   Time runs in ticks of 1/6 ns, so the link clock (1.5 GHz) has an edge every
 --   LINK_PERIOD = 4 ticks and the fabric clock one every FAB_PERIOD ticks (5 for 1.2 GHz,
---   20 for 300 MHz, 30 for 200 MHz). Any event may wait a whole number of link periods,
---   so PHASES start phases of the fabric clock cover every phase: one at 1.2 GHz, four at
---   300 MHz, two at 200 MHz. The clocks are asynchronous, so a synchronizer flop that
---   samples within one tick of a change of its input may take either value, and with
---   SKEW the two bits of one synchronizer resolve on their own.
+--   20 for 300 MHz, 30 for 200 MHz, 40 for 150 MHz, 48 for 125 MHz, 60 for 100 MHz). Any
+--   event may wait a whole number of link periods, so PHASES start phases of the fabric
+--   clock cover every phase: one at 1.2 GHz, two at 200 MHz and four at the other clocks.
+--   The clocks are asynchronous, so a synchronizer flop that samples within one tick of a
+--   change of its input may take either value, and with SKEW the bits of one synchronizer
+--   resolve on their own.
 --   Nothing changes between two edges, so the model steps from one edge of either clock
 --   to the next, and events between them fire in any order before the next edge.
 --   Each reset is its synchronized form, asserted at any tick and held for at least
@@ -31,10 +32,12 @@
 -- Properties: a request raised after the settle wait finds no acknowledge of an earlier
 -- request set or in flight, and the fabric side no longer sees the withdrawn request
 -- (the assumption that ACK_SETTLE_CYCLES rests on; without SETTLE_ON_RESTART, FLUSH_IDLE
--- entered on a fabric restart has no settle wait). link_ctrl enters FLUSH_CLEAR and FLUSH_RELEASE only for a
--- request that the fabric side has drained for: a ghost number follows each link_req
--- pulse through the synchronizer, the fabric side records the one it drained on, and a
--- low pulse that the synchronizer missed joins two requests into one.
+-- entered on a fabric restart has no settle wait). link_ctrl enters FLUSH_CLEAR and
+-- FLUSH_RELEASE only for a request that the fabric side has drained for: a ghost number
+-- follows each link_req pulse through the synchronizer, the fabric side records the one
+-- it drained on, and a low pulse that the synchronizer missed joins two requests into
+-- one. SETTLE_CHECK and CLEAR_CHECK switch these two checks off, so that a run can go on
+-- to the hang that a broken rule leads to.
 -- Time always goes on, so a deadlock of the handshake shows as a failure of the
 -- liveness property: from every state, once the resets have ended, the link is UP and
 -- the fabric side is in FLUSH_UP. A run that never withdraws a request that the fabric
@@ -55,7 +58,19 @@ const
   SETTLE_WAIT: true;
   RESTART_IN_FLUSH: true;
 
-  -- the two bits of one synchronizer may resolve differently on one edge
+  -- the echo wait, not in the design: the fabric side returns its synchronized request
+  -- (fab_req_seen) through a third bit of the link side's synchronizer, and FLUSH_IDLE
+  -- requests only when that echo and the acknowledge read low, with ECHO_TWO_CYCLES on this
+  -- and the previous link cycle
+  ECHO_WAIT: false;
+  ECHO_TWO_CYCLES: true;
+
+  -- check the settle wait's assumption on every new request, and that every clear is for
+  -- a drained request
+  SETTLE_CHECK: true;
+  CLEAR_CHECK: true;
+
+  -- the bits of one synchronizer may resolve differently on one edge
   SKEW: true;
 
   -- a fabric restart seen during INIT starts the flush again (in the heard state only on
@@ -96,6 +111,9 @@ var
   ack_sync: boolean;
   restart_stage1: boolean;
   restart_sync: boolean;
+  seen_stage1: boolean;
+  seen_sync: boolean;
+  idle_seen: boolean;
 
   -- fabric domain
   rst_fab: boolean;
@@ -108,6 +126,7 @@ var
   busy: boolean;
   req_stage1: boolean;
   req_sync: boolean;
+  seen_moved: boolean;
   up_stage1: boolean;
   up_sync: boolean;
 
@@ -139,7 +158,8 @@ function link_next(flit: boolean): link_state_t;
 begin
   switch lstate
   case L_IDLE:
-    if !ack_sync & (down_count >= ACK_SETTLE_CYCLES | !SETTLE_WAIT) then
+    if !ack_sync & (down_count >= ACK_SETTLE_CYCLES | !SETTLE_WAIT)
+       & (!ECHO_WAIT | (!seen_sync & (idle_seen | !ECHO_TWO_CYCLES))) then
       return L_REQUEST;
     end;
   case L_REQUEST:
@@ -267,6 +287,20 @@ begin
   return link_edge() & (restart_moved | next_fab_restart() != fab_restart);
 end;
 
+-- fab_req_seen is the last flop of the fabric side's request synchronizer
+function next_req_seen(): boolean;
+begin
+  if fab_edge() then
+    return req_stage1;
+  end;
+  return req_sync;
+end;
+
+function seen_near(): boolean;
+begin
+  return ECHO_WAIT & link_edge() & (seen_moved | next_req_seen() != req_sync);
+end;
+
 function req_near(flit: boolean): boolean;
 begin
   return fab_edge() & (req_moved | next_link_req(flit) != link_req);
@@ -283,16 +317,18 @@ begin
 end;
 
 -- one tick; each flip takes the other value at a synchronizer flop that samples near a change
-ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: boolean;
-        flit: boolean do
+ruleset flip_ack: boolean; flip_restart: boolean; flip_seen: boolean; flip_req: boolean;
+        flip_up: boolean; flit: boolean do
   rule "tick"
-    (!flip_ack | ack_near()) & (!flip_restart | restart_near())
+    (!flip_ack | ack_near()) & (!flip_restart | restart_near()) & (!flip_seen | seen_near())
     & (!flip_req | req_near(flit)) & (!flip_up | up_near(flit))
     & (SKEW | !(ack_near() & restart_near()) | flip_ack = flip_restart)
+    & (SKEW | !(ack_near() & seen_near()) | flip_ack = flip_seen)
+    & (SKEW | !(restart_near() & seen_near()) | flip_restart = flip_seen)
     & (SKEW | !(req_near(flit) & up_near(flit)) | flip_req = flip_up)
     & (!flit | (link_edge() & !rst_link & lstate = L_UP & restart_sync))
   ==>
-  var new_req, new_up, new_ack, new_restart: boolean;
+  var new_req, new_up, new_ack, new_restart, old_seen, new_seen: boolean;
   var link_to: link_state_t;
   var fab_to: fab_state_t;
   var old_request_seen: boolean;
@@ -307,6 +343,8 @@ ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: bo
     new_up := next_link_up(flit);
     new_ack := next_fab_ack();
     new_restart := next_fab_restart();
+    old_seen := req_sync;
+    new_seen := next_req_seen();
 
     -- fabric domain edge
     if fab_edge() then
@@ -357,12 +395,12 @@ ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: bo
         end;
       else
         if link_to != lstate & (link_to = L_CLEAR | link_to = L_RELEASE) then
-          if drained_before != request then
+          if CLEAR_CHECK & drained_before != request then
             error "link side clears for a request that the fabric side has not drained for";
           end;
         end;
         if link_to = L_REQUEST & lstate = L_IDLE then
-          if SETTLE_WAIT & (!restart_idle | SETTLE_ON_RESTART) & old_request_seen then
+          if SETTLE_CHECK & SETTLE_WAIT & (!restart_idle | SETTLE_ON_RESTART) & old_request_seen then
             error "request after the settle wait with an acknowledge of an earlier request possible";
           end;
           assert request < MAX_REQUEST "more flush requests than MAX_REQUEST";
@@ -394,6 +432,11 @@ ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: bo
         far_restart := false;
         lstate := link_to;
       end;
+      if ECHO_WAIT then
+        idle_seen := !ack_sync & !seen_sync;
+        seen_sync := seen_stage1;
+        seen_stage1 := sample(old_seen, new_seen, flip_seen);
+      end;
       ack_sync := ack_stage1;
       restart_sync := restart_stage1;
       ack_stage1 := sample(fab_ack, new_ack, flip_ack);
@@ -412,6 +455,7 @@ ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: bo
     up_moved := gap = 1 & new_up != link_up;
     ack_moved := gap = 1 & new_ack != fab_ack;
     restart_moved := gap = 1 & new_restart != fab_restart;
+    seen_moved := ECHO_WAIT & gap = 1 & new_seen != old_seen;
     if new_req != link_req then
       req_number_before := req_number;
     end;
@@ -527,6 +571,9 @@ ruleset start_phase: phase_t do
     ack_sync := false;
     restart_stage1 := true;
     restart_sync := true;
+    seen_stage1 := false;
+    seen_sync := false;
+    idle_seen := false;
 
     rst_fab := true;
     fab_reset_edges := RESET_EDGES;
@@ -538,6 +585,7 @@ ruleset start_phase: phase_t do
     busy := false;
     req_stage1 := false;
     req_sync := false;
+    seen_moved := false;
     up_stage1 := false;
     up_sync := false;
 
@@ -553,6 +601,6 @@ end;
 liveness "both sides come up"
   !rst_link & !rst_fab & lstate = L_UP & fstate = F_UP;
 
--- every run must reach the case that the settle wait is for
+-- every run must reach the case that the settle wait and the echo wait are for
 cover "request withdrawn after the fabric side saw it"
   rst_link & req_sync & (fstate = F_DRAIN | fstate = F_ACKED);
