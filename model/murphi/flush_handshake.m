@@ -70,6 +70,10 @@ const
   SETTLE_CHECK: true;
   CLEAR_CHECK: true;
 
+  -- stop at the first state of a hang of the fabric side in FLUSH_DRAIN, so that the
+  -- trace shows the whole sequence and not only the way into a state without a way out
+  HANG_CHECK: false;
+
   -- the bits of one synchronizer may resolve differently on one edge
   SKEW: true;
 
@@ -600,6 +604,13 @@ end;
 
 liveness "both sides come up"
   !rst_link & !rst_fab & lstate = L_UP & fstate = F_UP;
+
+-- With no reset left, nothing can take the link down or raise a new request here.
+invariant "fabric side waits in FLUSH_DRAIN with the link up"
+  !HANG_CHECK
+  | !(resets_left = 0 & !rst_link & !rst_fab & lstate = L_UP & !far_restart
+      & !fab_restart & !restart_stage1 & !restart_sync
+      & fstate = F_DRAIN & !link_req & !req_stage1 & !req_sync);
 
 -- every run must reach the case that the settle wait and the echo wait are for
 cover "request withdrawn after the fabric side saw it"
