@@ -2,9 +2,12 @@
 """Run the Murphi models under rumur, in the design configuration and with each rule switched off.
 
 A run expected to pass that fails is a miss of the design or the model, and the script exits 1.
+With --cases, the counterexamples of the runs in CASES are written there, found by one thread
+so that the same trace comes out every time.
 """
 
 import argparse
+import concurrent.futures
 import pathlib
 import re
 import subprocess
@@ -20,7 +23,17 @@ FLUSH = ROOT / "murphi" / "flush_handshake.m"
 FAB_300MHZ = {"FAB_PERIOD": 20, "HYPER": 20, "PHASES": 4}
 FAB_200MHZ = {"FAB_PERIOD": 30, "HYPER": 60, "PHASES": 2}
 FAB_150MHZ = {"FAB_PERIOD": 40, "HYPER": 40, "PHASES": 4}
+FAB_125MHZ = {"FAB_PERIOD": 48, "HYPER": 48, "PHASES": 4}
+FAB_100MHZ = {"FAB_PERIOD": 60, "HYPER": 60, "PHASES": 4}
 NO_SKEW = {"SKEW": "false"}
+NO_SETTLE_CHECK = {"SETTLE_CHECK": "false"}
+NO_CHECKS = {"SETTLE_CHECK": "false", "CLEAR_CHECK": "false"}
+STOP_AT_HANG = {**NO_CHECKS, "HANG_CHECK": "true"}
+ECHO = {"ECHO_WAIT": "true"}
+ECHO_ONE_CYCLE = {"ECHO_WAIT": "true", "ECHO_TWO_CYCLES": "false"}
+UNDRAINED = "link side clears for a request that the fabric side has not drained for"
+HANG = 'liveness property "both sides come up" violated'
+DRAIN_HANG = 'invariant "fabric side waits in FLUSH_DRAIN with the link up" failed'
 # the rules of link_ctrl before the restart in INIT and the settle wait on a restart
 OLD_RULES = {"RESTART_IN_INIT": "false", "SETTLE_ON_RESTART": "false"}
 
@@ -71,7 +84,44 @@ RUNS = [
     # below the fabric clock range of the settle wait
     ("flush_design_150mhz", FLUSH, FAB_150MHZ,
      "request after the settle wait with an acknowledge of an earlier request possible"),
+    # Below that range a request withdrawn by rst_link_n after the fabric side saw it is
+    # acknowledged after the settle wait. The link side takes that acknowledge for its new
+    # request, and the fabric side can then take the new request for one it has not drained
+    # for and wait in FLUSH_DRAIN with the link up. The settle-wait check is off, so that
+    # the runs go on to the clear, and with both checks off to the hang, which the last run
+    # stops at so that its trace shows the whole sequence.
+    ("flush_design_150mhz_clear", FLUSH, {**FAB_150MHZ, **NO_SETTLE_CHECK}, UNDRAINED),
+    ("flush_design_125mhz", FLUSH, {**FAB_125MHZ, **NO_SETTLE_CHECK}, UNDRAINED),
+    ("flush_design_100mhz", FLUSH, {**FAB_100MHZ, **NO_SETTLE_CHECK}, UNDRAINED),
+    ("flush_design_125mhz_hang", FLUSH, {**FAB_125MHZ, **NO_CHECKS}, HANG),
+    ("flush_design_100mhz_hang", FLUSH, {**FAB_100MHZ, **STOP_AT_HANG}, DRAIN_HANG),
+    # the echo wait, at every fabric clock from 1.2 GHz down to 100 MHz
+    ("flush_echo_1200mhz", FLUSH, ECHO, "pass"),
+    ("flush_echo_300mhz", FLUSH, {**FAB_300MHZ, **ECHO}, "pass"),
+    ("flush_echo_200mhz", FLUSH, {**FAB_200MHZ, **ECHO}, "pass"),
+    ("flush_echo_150mhz", FLUSH, {**FAB_150MHZ, **ECHO}, "pass"),
+    ("flush_echo_125mhz", FLUSH, {**FAB_125MHZ, **ECHO}, "pass"),
+    ("flush_echo_100mhz", FLUSH, {**FAB_100MHZ, **ECHO}, "pass"),
+    # The echo wait on one link cycle: on the fabric edge that raises fab_ack and drops
+    # fab_req_seen, the echo bit can resolve a link cycle before the acknowledge bit, and
+    # the request goes out on that one cycle with both low.
+    ("flush_echo_one_cycle_1200mhz", FLUSH, ECHO_ONE_CYCLE, "pass"),
+    ("flush_echo_one_cycle_150mhz", FLUSH, {**FAB_150MHZ, **ECHO_ONE_CYCLE, **NO_SETTLE_CHECK},
+     UNDRAINED),
+    ("flush_echo_one_cycle_125mhz", FLUSH, {**FAB_125MHZ, **ECHO_ONE_CYCLE, **NO_SETTLE_CHECK},
+     UNDRAINED),
+    ("flush_echo_one_cycle_100mhz", FLUSH, {**FAB_100MHZ, **ECHO_ONE_CYCLE, **NO_SETTLE_CHECK},
+     UNDRAINED),
 ]
+
+# runs whose counterexample is kept as a test case
+CASES = {
+    "flush_design_150mhz_clear": "model_flush_withdrawn_150mhz.txt",
+    "flush_design_125mhz": "model_flush_withdrawn_125mhz.txt",
+    "flush_design_100mhz": "model_flush_withdrawn_100mhz.txt",
+    "flush_design_100mhz_hang": "model_flush_withdrawn_100mhz_hang.txt",
+    "flush_echo_one_cycle_100mhz": "model_flush_withdrawn_one_cycle_100mhz.txt",
+}
 
 
 def configure(source, overrides):
@@ -83,7 +133,18 @@ def configure(source, overrides):
     return text
 
 
-def run(name, source, overrides, expected, build, threads, limit):
+def write_case(name, output, cases):
+    start = re.search(r"^The following is the error trace|^\s*liveness property .* violated:", output,
+                      flags=re.M)
+    end = output.find("\n=====", start.start()) if start else -1
+    if end < 0:
+        raise SystemExit(f"{name}: no counterexample to write")
+    header = (f"# Counterexample of model run {name}, the verifier's trace as written by "
+              f"model/murphi_runs.py --cases.\n")
+    (cases / CASES[name]).write_text(header + output[start.start():end].strip() + "\n")
+
+
+def run(name, source, overrides, expected, build, threads, limit, cases=None):
     model = build / f"{name}.m"
     model.write_text(configure(source, overrides))
     c_file = build / f"{name}.c"
@@ -93,7 +154,7 @@ def run(name, source, overrides, expected, build, threads, limit):
     # the liveness property covers deadlock, and a finished session is quiet without idle flits
     deadlock = "stuck" if expected == "pass" else "off"
     subprocess.run(["rumur", "--threads", str(threads), "--deadlock-detection", deadlock,
-                    "--counterexample-trace", "full", "--output", str(c_file), str(model)],
+                    "--counterexample-trace", "diff", "--output", str(c_file), str(model)],
                    check=True, capture_output=True)
     subprocess.run(["gcc", "-std=c11", "-O2", "-mcx16", "-o", str(binary), str(c_file), "-lpthread"],
                    check=True)
@@ -127,6 +188,8 @@ def run(name, source, overrides, expected, build, threads, limit):
         ok = "No error found." in output and result.returncode == 0
     else:
         ok = expected in output
+    if ok and cases is not None and name in CASES:
+        write_case(name, output, cases)
     verdict = "ok" if ok else "FAILED"
     want = "no error" if expected == "pass" else f"error '{expected}'"
     return ok, f"{name}: {verdict}, expected {want}, {summary}, {seconds:.1f} s"
@@ -135,7 +198,9 @@ def run(name, source, overrides, expected, build, threads, limit):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/model")
-    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--threads", type=int, default=1, help="threads of each run")
+    parser.add_argument("--jobs", type=int, default=4, help="runs at a time")
+    parser.add_argument("--cases", help="folder for the counterexamples of the runs in CASES")
     parser.add_argument("--limit", type=int, default=600, help="seconds per run")
     parser.add_argument("names", nargs="*", help="runs to do, all by default")
     args = parser.parse_args()
@@ -146,11 +211,20 @@ def main():
     if args.names and len(selected) != len(args.names):
         raise SystemExit("unknown run name")
 
+    cases = None
+    if args.cases:
+        cases = pathlib.Path(args.cases)
+        selected = [r for r in selected if r[0] in CASES]
+
+    # The liveness check runs on one thread whatever --threads says, so runs go in parallel.
     failures = 0
-    for name, source, overrides, expected in selected:
-        ok, line = run(name, source, overrides, expected, build, args.threads, args.limit)
-        print(line, flush=True)
-        failures += not ok
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run, *entry, build, 1 if cases else args.threads, args.limit, cases)
+                   for entry in selected]
+        for future in concurrent.futures.as_completed(futures):
+            ok, line = future.result()
+            print(line, flush=True)
+            failures += not ok
     sys.exit(1 if failures else 0)
 
 
