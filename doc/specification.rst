@@ -912,31 +912,64 @@ The flush handshake model follows ``link_ctrl`` and the fabric side's flush
 sequencer in ``in_crossing`` register by register, with the two-flop
 synchronizers between them. Time runs in ticks of 1/6 ns, so the link clock
 has an edge every 4 ticks and the fabric clock every 5 (1.2 GHz), 20 (300
-MHz), 30 (200 MHz) or 40 (150 MHz). A synchronizer flop that samples within
-one tick of a change of its input may take either value, and the two bits of
-one synchronizer resolve on their own. ``rst_link_n``, ``rst_fab_n`` and the
-far die's restart come at any tick, two or three of them in a run, and each
-synchronized reset lasts at least the 2 cycles that section "Resets" derives.
-The 16-cycle wait before a flush request is counted exactly. Its assumption,
-that a request raised after the wait finds no acknowledge of an earlier
-request set or on its way and that the fabric side no longer sees the
-withdrawn request, is checked as a property rather than taken as given. The
-128-cycle quiet time may end at any point after the 16-cycle wait, the INIT
-exchange with the far die takes 4 link cycles or more, and the drain of the
-ports takes any time. The model checks that ``link_ctrl`` clears and releases
-only for a request that the fabric side has drained for, and that from every
-state, once the resets have ended, the link comes up and the fabric side
-leaves its drain. The four ``link_ctrl`` rules added after RTL freeze (the
-settle wait, the restart seen between acknowledge and INIT, the restart seen
-during INIT and the settle count started again on a restart) each have a
-switch that restores the earlier rule. With the last two switched off, as in
-the RTL before they were added, the model finds two hangs. With a fabric
-reset of its minimum 2 synchronized cycles right after the acknowledge, the
-request raised at once after the restart takes the acknowledge that the
-fabric side gives the old request's tail, and the fabric side then waits in
-its drain with the link up. With a longer fabric reset, the acknowledge can
-fall a link cycle before the restart of the same fabric edge shows, so INIT
-starts without the restart and the fabric side again waits in its drain.
+MHz), 30 (200 MHz), 40 (150 MHz), 48 (125 MHz) or 60 (100 MHz), and the model
+steps from one edge of either clock to the next. A synchronizer flop that
+samples within one tick of a change of its input may take either value, and
+the bits of one synchronizer resolve on their own. ``rst_link_n``,
+``rst_fab_n`` and the far die's restart come at any tick, two or three of
+them in a run, and each synchronized reset lasts at least the 2 cycles that
+section "Resets" derives. The 16-cycle wait before a flush request is counted
+exactly. Its assumption, that a request raised after the wait finds no
+acknowledge of an earlier request set or on its way and that the fabric side
+no longer sees the withdrawn request, is checked as a property rather than
+taken as given. The 128-cycle quiet time may end at any point after the
+16-cycle wait, the INIT exchange with the far die takes 4 link cycles or more,
+and the drain of the ports takes any time. The model checks that
+``link_ctrl`` clears and releases only for a request that the fabric side has
+drained for, and that from every state, once the resets have ended, the link
+comes up and the fabric side leaves its drain. Every passing run must also
+reach a ``rst_link_n`` that withdraws a request the fabric side has already
+seen. The four ``link_ctrl`` rules added after RTL freeze (the settle wait,
+the restart seen between acknowledge and INIT, the restart seen during INIT
+and the settle count started again on a restart) each have a switch that
+restores the earlier rule. With the last two switched off, as in the RTL
+before they were added, the model finds two hangs. With a fabric reset of its
+minimum 2 synchronized cycles right after the acknowledge, the request raised
+at once after the restart takes the acknowledge that the fabric side gives
+the old request's tail, and the fabric side then waits in its drain with the
+link up. With a longer fabric reset, the acknowledge can fall a link cycle
+before the restart of the same fabric edge shows, so INIT starts without the
+restart and the fabric side again waits in its drain.
+
+The released rules hold at 1.2 GHz, 300 MHz and 200 MHz only. A request that
+``rst_link_n`` withdraws after the fabric side has seen it can still be
+drained for and acknowledged two fabric cycles after the reset ends, which is
+more than the 16-cycle wait at 150 MHz and below, and the link side takes that
+acknowledge for its new request. In the shortest hang at 100 MHz, the fabric
+side is released from reset as ``rst_link_n`` withdraws the request, drains
+and acknowledges it, and then sees the low gap and the short pulse of the new
+request. It drains again for that pulse after ``link_ctrl`` has released,
+and waits in FLUSH_DRAIN with ``s_axi_awready`` and ``s_axi_arready`` low
+while the link comes up. The model finds the clear for a request that was not
+drained for at 150, 125 and 100 MHz (at 150 and 100 MHz also without
+synchronizer skew), and the hang at 125 and 100 MHz. The testbench's sweep of the withdrawn request (run
+withdraw-1 in the bench record) hangs at 125 and 100 MHz and passes at 150
+MHz, so the model reaches timings there that the sweep did not.
+
+The echo wait is the proposed cure, and the model has it as a switch that is
+off for the released design. The fabric side returns ``fab_link_req`` (the
+last flop of its request synchronizer) to the link side as
+``fab_req_seen``, which the link side synchronizes in a third bit of its
+fabric synchronizer. FLUSH_IDLE then requests only when ``fab_ack_sync`` and
+``fab_req_seen_sync`` are both low on this and the previous link cycle, and
+the 16-cycle count has ended as before. With the echo wait the model finds no
+error at any of the six fabric clocks, the settle wait's own check included.
+The two-cycle qualifier is needed. On the fabric edge that raises
+``fab_ack`` for the withdrawn request, ``fab_link_req`` falls, and the two
+synchronizer bits can resolve a link cycle apart. With a one-cycle check the
+link side then requests on the old acknowledge at 150, 125 and 100 MHz. At
+100 MHz this case needs the skew and both sides still come up in it, but it
+breaks the rule that the link side clears only after a drain.
 
 All three models are run by ``make model``, and their results go into the run
 records.
