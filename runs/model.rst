@@ -75,5 +75,98 @@ link and remap rule switches       each with its expected message               
 
 The state counts of the failing runs vary between runs, since the verifier's threads search in
 parallel and stop at the first error found. The model covers fabric clocks of 1.2 GHz, 300 MHz and
-200 MHz only. The skew hang needs a synchronizer flop to resolve late, which an RTL simulation does
+200 MHz only (extended in run model-2). The skew hang needs a synchronizer flop to resolve late, which an RTL simulation does
 not produce, so it has no bench run. The bench runs of the new rules are in the bench record.
+
+Run model-2: the withdrawn request below 200 MHz, and the echo wait
+--------------------------------------------------------------------
+
+The bench's sweep of the withdrawn request (run withdraw-1 in the bench record) hangs the fabric
+side at 125 and 100 MHz. The flush model now runs at 150, 125 and 100 MHz as well, and has the
+proposed echo wait as a switch (ECHO_WAIT, off in the released configuration). Two changes made
+these runs fit. The model now steps from one clock edge to the next, since nothing changes in
+between, and its state counts equal those of the tick-by-tick model at its edge ticks in eight
+configurations (30,391 of 78,472 at 1.2 GHz). The single-threaded liveness check, which was
+most of the run time, became five to ten times faster, and the echo wait at 150 MHz went from
+more than 300 s to 95 s. ``make model`` also runs four runs at a time, one thread each.
+
+A cover property makes every passing run reach a ``rst_link_n`` that withdraws a request that
+the fabric side has already seen (1,281 such states at 1.2 GHz), so the echo wait's passes are
+not vacuous. Run model-2 is ``make model`` on commit 5d7cebc, four runs at a time
+(6 min 16 s in all). Every run gave its expected result. The new flush runs:
+
+==============================  =======================================================  =========  =======
+run                             result                                                   states     time
+==============================  =======================================================  =========  =======
+flush_design_150mhz_clear       clear for a request not drained for                      55,266     0.9 s
+flush_design_125mhz             clear for a request not drained for                      72,819     1.1 s
+flush_design_100mhz             clear for a request not drained for                      97,110     1.6 s
+flush_design_125mhz_hang        liveness "both sides come up" violated                   243,424    133 s
+flush_design_100mhz_hang        fabric side waits in FLUSH_DRAIN with the link up        153,847    2.8 s
+flush_echo_1200mhz              no error                                                 43,619     10 s
+flush_echo_300mhz               no error                                                 87,721     30 s
+flush_echo_200mhz               no error                                                 137,056    58 s
+flush_echo_150mhz               no error                                                 191,403    99 s
+flush_echo_125mhz               no error                                                 234,483    140 s   
+flush_echo_100mhz               no error                                                 300,777    204 s   
+flush_echo_one_cycle_1200mhz    no error                                                 43,619     11 s
+flush_echo_one_cycle_150mhz     clear for a request not drained for                      62,584     1.1 s
+flush_echo_one_cycle_125mhz     clear for a request not drained for                      80,709     1.5 s
+flush_echo_one_cycle_100mhz     clear for a request not drained for                      103,198    2.0 s
+==============================  =======================================================  =========  =======
+
+The released runs below 200 MHz have the settle-wait check off (it fails first, as in
+flush_design_150mhz), and the hang runs have the clear check off too. The 100 MHz hang run stops
+at the first state of the hang (HANG_CHECK), because a liveness failure shows only the way into
+a state without a way out. The echo runs keep every check on.
+
+``make model-cases`` writes five of these counterexamples to ``tests/cases`` on one thread, so
+that they come out the same every time. In each, the fabric clock's edges fall on link edges
+(phase 0), and a synchronizer flop that samples on the edge where its input changes may take the
+new value, as if the input had changed just before the edge. The hang at 100 MHz
+(``model_flush_withdrawn_100mhz_hang.txt``), in link-clock ticks of 1/6 ns from power-up:
+
+======  ========================================================================================
+ns      event
+======  ========================================================================================
+9.3     ``rst_link_n`` ends, ``rst_fab_n`` is still asserted
+20.0    16 link cycles later ``link_ctrl`` raises request 1, and the fabric edge takes it
+30.0    ``fab_link_req`` high, the fabric side is still in reset
+40.0    ``rst_link_n`` is asserted again and ``rst_fab_n`` ends on the same edges: the fabric side
+        enters FLUSH_DRAIN on request 1 as ``link_ctrl`` withdraws it
+49.3    ``rst_link_n`` ends (14 synchronized cycles), the settle count starts
+50.0    ports idle, the fabric side enters FLUSH_ACKED (``fab_link_req`` still holds request 1)
+60.0    settle count at 16, ``link_ctrl`` raises request 2, and on the same edge the fabric side
+        raises ``fab_ack`` for request 1 while ``fab_link_req`` falls
+62.0    ``link_ctrl`` takes that acknowledge, FLUSH_CLEAR, and at 62.7 ns FLUSH_RELEASE drops
+        request 2 after four link cycles
+70.0    the fabric side sees the gap, FLUSH_WAIT_UP, ``fab_ack`` falls, and its synchronizer now
+        holds the pulse of request 2
+76.7    quiet time over, INIT (the model lets it end at any point after the settle count)
+80.0    the far die answers and the link is up, while the fabric side sees request 2 and enters
+        FLUSH_DRAIN, where it waits for good with AWREADY and ARREADY low
+======  ========================================================================================
+
+``model_flush_withdrawn_100mhz.txt``, ``_125mhz`` and ``_150mhz`` are the same sequence, stopped
+at the clear: the second ``rst_link_n`` at 40.0, 32.0 and 26.7 ns, the fabric side's FLUSH_ACKED
+one fabric cycle later and its acknowledge two cycles later, at the link cycle where the settle
+count reaches 16. In these three request 2 is high for two link cycles only, the fabric edges
+miss it, and only the clear check stops them. The 125 MHz liveness run
+and the 100 MHz hang run show that the edges can meet the pulse. The bench's own 125 MHz hang
+(seed 1 of withdraw-1) is a variant in which the fabric side never sees the gap.
+
+``model_flush_withdrawn_one_cycle_100mhz.txt`` is the echo wait without its two-cycle qualifier,
+with the second ``rst_link_n`` at 40.0 ns as well. On the fabric edge at 60.0 ns ``fab_ack`` rises and ``fab_link_req`` falls.
+The link side's echo bit takes the new value on that edge and its acknowledge bit the old one,
+so at 61.3 ns both read low for one link cycle and ``link_ctrl`` requests on the old acknowledge.
+It needs that skew between two bits of one synchronizer, which an RTL simulation does not
+produce, so it has no bench replay. Two further runs were made outside ``make model`` on the
+committed model, with overrides on the command line: the one-cycle check at 100 MHz without skew
+passes (297,985 states, 218 s), and with both checks off it passes the liveness check (309,552
+states, 193 s). Without the qualifier the link side therefore breaks its clear rule, though both
+sides still come up in the model at 100 MHz. With both checks off the released rules at 150 MHz
+also fail the liveness check (194,896 states, 82 s), which is not a ``make model`` run.
+
+The model still has no data path, so a clear that breaks the rule but ends with both sides up is
+not shown to lose or duplicate a transfer. The echo wait is not in the RTL, and the interface's
+text on the settle wait is unchanged.

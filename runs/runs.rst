@@ -580,3 +580,13 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Sign-off <signoff.rst>`_
+   * - model-2
+     - 5d7cebc
+     - make model with fabric clocks down to 100 MHz and the echo wait: every run as expected, the released rules hang below 200 MHz, the echo wait passes at all six clocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Protocol models <model.rst>`_
