@@ -81,6 +81,9 @@ RUNS = [
      'liveness property "both sides come up" violated'),
     ("flush_no_settle_on_restart", FLUSH, {"SETTLE_ON_RESTART": "false"},
      "link side clears for a request that the fabric side has not drained for"),
+    # without a second reset no request is withdrawn, so the cover property must fail
+    ("flush_design_no_resets", FLUSH, {"RESETS": 0},
+     'cover "request withdrawn after the fabric side saw it" not hit'),
     # below the fabric clock range of the settle wait
     ("flush_design_150mhz", FLUSH, FAB_150MHZ,
      "request after the settle wait with an acknowledge of an earlier request possible"),
