@@ -92,7 +92,8 @@ more than 300 s to 95 s. ``make model`` also runs four runs at a time, one threa
 
 A cover property makes every passing run reach a ``rst_link_n`` that withdraws a request that
 the fabric side has already seen (1,281 such states at 1.2 GHz), so the echo wait's passes are
-not vacuous. Run model-2 is ``make model`` on commit 5d7cebc, four runs at a time
+not vacuous. The run flush_design_no_resets, added after model-2 (commit c314418), has no
+reset after power-up and fails with the cover not hit (675 states), as it must. Run model-2 is ``make model`` on commit 5d7cebc, four runs at a time
 (6 min 16 s in all). Every run gave its expected result. The new flush runs:
 
 ==============================  =======================================================  =========  =======
