@@ -593,11 +593,14 @@ run the handshake as follows:
 #. The fabric side sees link-down, or the link side's flush request, and
    drains. STATUS[1] reads 1.
 #. When the fabric side is idle, both crossings are cleared on the fabric side
-   and then on the link side, in a four-phase handshake. The link side raises
-   its request 16 link cycles after it goes down at the earliest, and only
-   with the acknowledge low. An acknowledge of a request that ``rst_link_n``
-   withdrew reaches the link side within 4 link and 3 fabric cycles of the
-   reset's end, so it is seen and waited out, never taken for the new one.
+   and then on the link side, in a four-phase handshake. The fabric side
+   returns its synchronized view of the request to the link side. The link
+   side raises its request 16 link cycles after it goes down at the earliest,
+   and only once the acknowledge and that view have both read low on two link
+   cycles in a row. The fabric side acknowledges only while it sees the
+   request, so an acknowledge of a request that ``rst_link_n`` withdrew is
+   either seen and waited out, or never given, at any fabric clock from
+   100 MHz to 1.2 GHz.
    A fabric reset shows on the link side as the restart level. Seen after
    the acknowledge, before or during INIT, it sends the link side back to a
    new request, because that reset may have acknowledged the old one on its

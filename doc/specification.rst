@@ -252,9 +252,29 @@ the link side and the fabric side run the flush handshake, which clears them
 only once both sides have stopped, and the link then comes up through INIT.
 The handshake takes as long as it needs, so it imposes nothing on the reset
 length. A link reset can withdraw a request that the fabric side has already
-acknowledged, and that acknowledge can arrive after the reset ends, so the
-link side waits 16 cycles before its new request (interface, section "Reset
-and drain"); the quiet time of 128 cycles covers the wait. The clock must run during the reset and for two cycles after it, for
+seen, and the fabric side can acknowledge it after the reset ends. The fabric
+side therefore returns its synchronized view of the request through a third
+bit of the link side's synchronizer, and the link side raises a new request
+only once the acknowledge and that view have both read low on two link cycles
+in a row, and not before 16 cycles after going down (interface, section
+"Reset and drain"). The quiet time of 128 cycles covers the wait.
+
+The rule holds at every fabric clock. The fabric side raises its acknowledge
+on a fabric edge only if its view of the request was high after the two edges
+before, so the request was still high at a fabric sample before the reset
+withdrew it, and the view stays high until that edge. A new request comes at
+least 18 link cycles (12 ns) after the old one fell, 2 synchronized reset
+cycles and the 16-cycle wait, and the link side's synchronizer shows the
+fabric side as it was at most 3 link cycles (2 ns) earlier. So the link side
+sees either the view still high or the acknowledge that rose before, and
+waits. The view can fall on the fabric edge that raises the acknowledge, and
+the two synchronizer bits may resolve a link cycle apart, which the second
+cycle covers. Once the view reads low, the fabric side has seen the gap and
+gives no acknowledge until it sees the new request. No step depends on the
+fabric period, so the rule holds from 100 MHz (15 link cycles a fabric
+period) to 1.2 GHz (1.25). The released rule, a wait of 16 link cycles alone,
+assumed that the acknowledge arrives within 4 link and 3 fabric cycles of the
+reset's end, which holds down to about 300 MHz. The clock must run during the reset and for two cycles after it, for
 the synchronizer. The synchronized ``presetn`` also clears the link-domain copy
 of the registers through a second synchronizer. It is high for at least 2
 ``pclk`` cycles (10 ns), which at least 13 link edges sample.
