@@ -274,7 +274,9 @@ gives no acknowledge until it sees the new request. No step depends on the
 fabric period, so the rule holds from 100 MHz (15 link cycles a fabric
 period) to 1.2 GHz (1.25). The released rule, a wait of 16 link cycles alone,
 assumed that the acknowledge arrives within 4 link and 3 fabric cycles of the
-reset's end, which holds down to about 300 MHz. The clock must run during the reset and for two cycles after it, for
+reset's end, which fits in 16 link cycles only at fabric clocks of about
+300 MHz and above, and simulation (run withdraw-1) showed the hang at 125 MHz
+and below. The clock must run during the reset and for two cycles after it, for
 the synchronizer. The synchronized ``presetn`` also clears the link-domain copy
 of the registers through a second synchronizer. It is high for at least 2
 ``pclk`` cycles (10 ns), which at least 13 link edges sample.
