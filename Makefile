@@ -169,6 +169,15 @@ check_routed: $(FINAL_DIR)/timing.rpt
 clean:
 	rm -rf $(BUILD)
 
+# The withdrawn-request and reset-overlap sweeps over the whole flush at fabric clocks of 100 to
+# 300 MHz, in Verilator, on the RTL of the working tree or of the git revision WITHDRAW_RTL
+WITHDRAW_RTL ?=
+WITHDRAW_JOBS ?= 4
+
+.PHONY: withdraw_sweep
+withdraw_sweep:
+	$(PYTHON) scripts/withdraw_sweep.py --jobs $(WITHDRAW_JOBS) $(if $(WITHDRAW_RTL),--rtl $(WITHDRAW_RTL))
+
 # GDS merge of a routed DEF with the kit's cell layouts
 define run_gds_merge
 	$(MEASURE) -o $(2).resources.txt $(KLAYOUT_PYTHON) flow/gds_merge.py $(1) $(2) > $(2).log 2>&1 \
