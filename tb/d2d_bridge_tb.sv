@@ -2005,10 +2005,10 @@ module d2d_bridge_tb;
   endtask
 
   // The reset_overlap sweep at a slow fabric clock, 100 MHz unless +slow_fab_ns= gives another
-  // period, with offsets over one whole fabric period. The slow clocks divide the link clock (15
-  // link cycles a fabric cycle at 100 MHz), so the two clocks keep their phase to within about 1 ps
-  // a fabric cycle, and every fall of rst_link_n between the same two link edges gives the same run.
-  // The offsets step by half a link period, which meets every link edge of the period twice.
+  // period, with offsets over one whole fabric period. The offset only chooses the link edge that
+  // first samples rst_link_n, so it steps by half a link period and meets every link edge of the
+  // fabric period twice. It does not set the phase of the two clocks, which slip by about 10 ps a
+  // fabric cycle at 100 MHz, so each step starts at another phase whatever its offset.
   task automatic run_reset_overlap_slow();
     real fab_period_before;
     real slow_period;
