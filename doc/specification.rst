@@ -276,8 +276,9 @@ period) to 1.2 GHz (1.25). The released rule, a wait of 16 link cycles alone,
 assumed that the acknowledge arrives within 4 link and 3 fabric cycles of the
 reset's end, which fits in 16 link cycles only at fabric clocks of about
 300 MHz and above, and simulation (run withdraw-1) showed the hang at 125 MHz
-and below. The clock must run during the reset and for two cycles after it, for
-the synchronizer. The synchronized ``presetn`` also clears the link-domain copy
+and below. With the present rule the same sweeps pass at 100, 125, 150 and
+300 MHz (run withdraw-2). The clock must run during the reset and for two
+cycles after it, for the synchronizer. The synchronized ``presetn`` also clears the link-domain copy
 of the registers through a second synchronizer. It is high for at least 2
 ``pclk`` cycles (10 ns), which at least 13 link edges sample.
 
@@ -860,12 +861,14 @@ changes at most one bit per source edge.
        ``rst_link_n`` rises, ``rst_link_n`` after ``rst_fab_n`` falls and
        ``rst_fab_n`` after ``rst_link_n`` falls (run with reset_overlap)
    * - reset_overlap_slow
-     - reset_overlap at a 300 MHz fabric clock, offsets 0 to 3.30 ns over
-       one fabric period (run with reset_link)
+     - reset_overlap at a 100 MHz fabric clock, with ``rst_link_n`` falling
+       at offsets over one fabric period in steps of half a link period, so
+       that every link edge of the period samples it (run with reset_link)
    * - reset_withdraw_slow
-     - a second ``rst_link_n`` at each link cycle 24 to 119 after the first,
-       at a 300 MHz fabric clock, which withdraws a flush request that the
-       fabric side has taken (run with reset_link)
+     - a second ``rst_link_n`` at each link cycle after the first at a
+       100 MHz fabric clock, from cycle 15, the last that withdraws nothing,
+       to the first INIT, so that it withdraws requests that the fabric side
+       has taken and acknowledges late (run with reset_link)
    * - reset_fab_ack
      - ``rst_fab_n`` held low across ``rst_link_n`` until the link side
        requests, then released at a fabric edge and asserted again at its

@@ -580,3 +580,23 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Sign-off <signoff.rst>`_
+   * - withdraw-2
+     - aace01c, RTL of 8e6003c and of fd010a2
+     - make withdraw_sweep: overlap and withdrawn-request sweeps over the whole flush at 100 to 300 MHz, released RTL fails at 125 and 100 MHz, committed RTL passes at every clock
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
+   * - bench-13
+     - 46da49f
+     - sign-off lock, design, bench, coverage, mutants with the 100 MHz sweeps: all passed, 100% / 100%, 29 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
