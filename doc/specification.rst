@@ -263,13 +263,16 @@ The rule holds at every fabric clock. The fabric side raises its acknowledge
 on a fabric edge only if its view of the request was high after the two edges
 before, so the request was still high at a fabric sample before the reset
 withdrew it, and the view stays high until that edge. A new request comes at
-least 18 link cycles (12 ns) after the old one fell, 2 synchronized reset
-cycles and the 16-cycle wait, and the link side's synchronizer shows the
-fabric side as it was at most 3 link cycles (2 ns) earlier. So the link side
+least 17 link cycles (11.3 ns) after the old one fell (the 16-cycle wait after
+2 synchronized reset cycles, or after a restart seen in FLUSH_CLEAR), and the
+link side's synchronizer shows the fabric side as it was at most 3 link cycles
+(2 ns) earlier. So the link side
 sees either the view still high or the acknowledge that rose before, and
 waits. The view can fall on the fabric edge that raises the acknowledge, and
 the two synchronizer bits may resolve a link cycle apart, which the second
-cycle covers. Once the view reads low, the fabric side has seen the gap and
+cycle covers. This needs the three synchronizer bits to arrive within one
+link period of each other, which the crossing bound of 666.6 ps on every
+``clk_fab`` to ``clk_link`` path gives. Once the view reads low, the fabric side has seen the gap and
 gives no acknowledge until it sees the new request. No step depends on the
 fabric period, so the rule holds from 100 MHz (15 link cycles a fabric
 period) to 1.2 GHz (1.25). The released rule, a wait of 16 link cycles alone,
