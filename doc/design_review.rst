@@ -4,7 +4,10 @@ Design review
 The plan was reviewed twice before design work, each time by reviewers who had
 only the requirements and the plan and worked concrete cases through it. Rows
 R1 to R14 are the findings of the first review and rows S1 to S5 those of the
-second. Every fix is part of the specification and the interface. The last
+second. Rows T1 to T4 come from a review of the change to the flush request
+for fabric clocks down to 100 MHz, whose reviewer had the requirements, the
+flush handshake section of the interface and the proposed change, and worked
+about 850,000 timed cases through a model of its own. Every fix is part of the specification and the interface. The last
 column names the testbench run of the verification plan, the model, or the
 layout step or project script that covers the row. A cell that reads "open"
 has no such run or script yet. Results of the runs are kept in the run records
@@ -159,3 +162,36 @@ and are not claimed here.
      - The read outstanding table counts delivered beats, and the drain
        returns only the rest.
      - reset_link
+   * - T1
+     - The released rule (a 16-cycle wait alone) also hangs at 150 to
+       165 MHz when the fabric side samples the request for the last time on
+       the link's first reset edge, with fabric edges aligned to link edges.
+       Random phases rarely hit it.
+     - high
+     - The change covers it, since it does not depend on the fabric period.
+       The stated range of the fault is corrected in the specification.
+     - flush_echo model runs; reset_withdraw_slow at 100 MHz; the
+       edge-aligned case at 150 and 165 MHz is open
+   * - T2
+     - The change needs the three bits of the link side's fabric synchronizer
+       to arrive within about one link period of each other. With 3 ns of
+       skew between acknowledge and request view, a stale acknowledge is
+       taken and the fabric side hangs in its drain.
+     - high
+     - Every ``clk_fab`` to ``clk_link`` path is bounded to 666.6 ps by the
+       crossing constraint, which covers the new bit too. The specification
+       states the dependence.
+     - slack of the ECO's sign-off; bit delays in the ECO record
+   * - T3
+     - The two-cycle qualifier found no failing case of its own while the bit
+       skew stays within that bound.
+     - none
+     - Kept as margin for one fabric edge that drops the view and raises the
+       acknowledge together.
+     - flush_echo model runs with and without the qualifier
+   * - T4
+     - A withdrawal by a fabric restart seen in FLUSH_CLEAR gives 17 link
+       cycles to the new request, not 18.
+     - none
+     - The specification counts 17. The argument does not depend on it.
+     - flush_echo model runs
