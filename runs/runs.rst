@@ -580,12 +580,19 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Sign-off <signoff.rst>`_
-   * - withdraw-2
-     - aace01c, RTL of 8e6003c and of fd010a2
-     - make withdraw_sweep: overlap and withdrawn-request sweeps over the whole flush at 100 to 300 MHz, released RTL fails at 125 and 100 MHz, committed RTL passes at every clock
    * - power-11
      - 2ea5c69
      - sign-off power and ir on route-14 with 3 mW per register file: both pass, 236.28 mW, drop 2.52% / 2.61%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Static IR drop <ir.rst>`_
+   * - withdraw-2
+     - aace01c, RTL of 8e6003c and of fd010a2
+     - make withdraw_sweep: overlap and withdrawn-request sweeps over the whole flush at 100 to 300 MHz, released RTL fails at 125 and 100 MHz, committed RTL passes at every clock
      - n/a
      - n/a
      - n/a
@@ -603,4 +610,3 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Bench <bench.rst>`_
-     - `Static IR drop <ir.rst>`_
