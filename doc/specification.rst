@@ -252,10 +252,36 @@ the link side and the fabric side run the flush handshake, which clears them
 only once both sides have stopped, and the link then comes up through INIT.
 The handshake takes as long as it needs, so it imposes nothing on the reset
 length. A link reset can withdraw a request that the fabric side has already
-acknowledged, and that acknowledge can arrive after the reset ends, so the
-link side waits 16 cycles before its new request (interface, section "Reset
-and drain"); the quiet time of 128 cycles covers the wait. The clock must run during the reset and for two cycles after it, for
-the synchronizer. The synchronized ``presetn`` also clears the link-domain copy
+seen, and the fabric side can acknowledge it after the reset ends. The fabric
+side therefore returns its synchronized view of the request through a third
+bit of the link side's synchronizer, and the link side raises a new request
+only once the acknowledge and that view have both read low on two link cycles
+in a row, and not before 16 cycles after going down (interface, section
+"Reset and drain"). The quiet time of 128 cycles covers the wait.
+
+The rule holds at every fabric clock. The fabric side raises its acknowledge
+on a fabric edge only if its view of the request was high after the two edges
+before, so the request was still high at a fabric sample before the reset
+withdrew it, and the view stays high until that edge. A new request comes at
+least 17 link cycles (11.3 ns) after the old one fell (the 16-cycle wait after
+2 synchronized reset cycles, or after a restart seen in FLUSH_CLEAR), and the
+link side's synchronizer shows the fabric side as it was at most 3 link cycles
+(2 ns) earlier. So the link side
+sees either the view still high or the acknowledge that rose before, and
+waits. The view can fall on the fabric edge that raises the acknowledge, and
+the two synchronizer bits may resolve a link cycle apart, which the second
+cycle covers. This needs the three synchronizer bits to arrive within one
+link period of each other, which the crossing bound of 666.6 ps on every
+``clk_fab`` to ``clk_link`` path gives. Once the view reads low, the fabric side has seen the gap and
+gives no acknowledge until it sees the new request. No step depends on the
+fabric period, so the rule holds from 100 MHz (15 link cycles a fabric
+period) to 1.2 GHz (1.25). The released rule, a wait of 16 link cycles alone,
+assumed that the acknowledge arrives within 4 link and 3 fabric cycles of the
+reset's end, which fits in 16 link cycles only at fabric clocks of about
+300 MHz and above, and simulation (run withdraw-1) showed the hang at 125 MHz
+and below. With the present rule the same sweeps pass at 100, 125, 150 and
+300 MHz (run withdraw-2). The clock must run during the reset and for two
+cycles after it, for the synchronizer. The synchronized ``presetn`` also clears the link-domain copy
 of the registers through a second synchronizer. It is high for at least 2
 ``pclk`` cycles (10 ns), which at least 13 link edges sample.
 
@@ -840,12 +866,14 @@ changes at most one bit per source edge.
        ``rst_link_n`` rises, ``rst_link_n`` after ``rst_fab_n`` falls and
        ``rst_fab_n`` after ``rst_link_n`` falls (run with reset_overlap)
    * - reset_overlap_slow
-     - reset_overlap at a 300 MHz fabric clock, offsets 0 to 3.30 ns over
-       one fabric period (run with reset_link)
+     - reset_overlap at a 100 MHz fabric clock, with ``rst_link_n`` falling
+       at offsets over one fabric period in steps of half a link period, so
+       that every link edge of the period samples it (run with reset_link)
    * - reset_withdraw_slow
-     - a second ``rst_link_n`` at each link cycle 24 to 119 after the first,
-       at a 300 MHz fabric clock, which withdraws a flush request that the
-       fabric side has taken (run with reset_link)
+     - a second ``rst_link_n`` at each link cycle after the first at a
+       100 MHz fabric clock, from cycle 15, the last that withdraws nothing,
+       to the first INIT, so that it withdraws requests that the fabric side
+       has taken and acknowledges late (run with reset_link)
    * - reset_fab_ack
      - ``rst_fab_n`` held low across ``rst_link_n`` until the link side
        requests, then released at a fabric edge and asserted again at its
