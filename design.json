@@ -85,7 +85,7 @@
       "+test=reset_fab,reset_flush +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_all +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_sweep,reset_handshakes,reset_overlap,reset_overlap_orders +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=init_stagger,reset_fab_init +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=init_stagger,reset_handshakes,reset_fab_init +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

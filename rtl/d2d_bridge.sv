@@ -237,7 +237,6 @@ module d2d_bridge
   logic fab_clear;
   logic fab_ack;
   logic fab_restart;
-  logic fab_req_seen;
   logic slave_idle;
   logic master_idle;
 
@@ -513,8 +512,7 @@ module d2d_bridge
     .fab_drain     (fab_drain),
     .fab_clear     (fab_clear),
     .fab_ack       (fab_ack),
-    .fab_restart   (fab_restart),
-    .fab_req_seen  (fab_req_seen)
+    .fab_restart   (fab_restart)
   );
 
   // Link control
@@ -530,7 +528,6 @@ module d2d_bridge
     .cfg_credit_shared(cfg_credit_shared),
     .fab_ack          (fab_ack),
     .fab_restart      (fab_restart),
-    .fab_req_seen     (fab_req_seen),
     .flit_good        (flit_good),
     .flit_type        (flit_type),
     .flit_heard       (flit_heard),

@@ -50,8 +50,7 @@ module in_crossing
   output logic                   fab_drain,
   output logic                   fab_clear,
   output logic                   fab_ack,
-  output logic                   fab_restart,
-  output logic                   fab_req_seen
+  output logic                   fab_restart
 );
 
   localparam int POOL_BITS = $clog2(IN_POOL_ENTRIES);
@@ -173,9 +172,6 @@ module in_crossing
   assign fab_up = fab_up_q;
   assign fab_drain = fab_drain_q;
   assign fab_restart = fab_restart_q;
-
-  // Our view of the link side's request, back to the link side, which waits for it to fall
-  assign fab_req_seen = fab_link_req;
 
   // Link-side copies of fab pointers are held at zero for two cycles after
   // link_clear, until the synchronizers have flushed their old contents.

@@ -23,7 +23,6 @@ module link_ctrl
   // Fabric side of the flush, fabric clock
   input  logic       fab_ack,
   input  logic       fab_restart,
-  input  logic       fab_req_seen,
 
   // Check result of the received flit
   input  logic       flit_good,
@@ -65,35 +64,15 @@ module link_ctrl
   // Fabric handshake synchronizer
   logic fab_ack_sync;
   logic fab_restart_sync;
-  logic fab_req_seen_sync;
 
   d2d_sync #(
-    .WIDTH(3)
+    .WIDTH(2)
   ) u_fab_sync (
     .clk      (clk_link),
-    .d        ({fab_req_seen, fab_restart, fab_ack}),
+    .d        ({fab_restart, fab_ack}),
     .test_mode(1'b0),
-    .q        ({fab_req_seen_sync, fab_restart_sync, fab_ack_sync})
+    .q        ({fab_restart_sync, fab_ack_sync})
   );
-
-  // Fabric side idle for a new request
-  // A withdrawn request can still be acknowledged by a slow fabric clock after our settle count.
-  // The fabric side only acknowledges while its view of our request is high, so we wait until
-  // that view and the acknowledge read low. Both must read low on two link cycles in a row,
-  // because the view can fall on the fabric edge that raises the acknowledge, and the two
-  // synchronizer bits may resolve a link cycle apart.
-  logic fab_idle;
-  logic fab_idle_q;
-
-  assign fab_idle = ~fab_ack_sync & ~fab_req_seen_sync;
-
-  always_ff @(posedge clk_link) begin
-    if (rst) begin
-      fab_idle_q <= 1'b0;
-    end else begin
-      fab_idle_q <= fab_idle;
-    end
-  end
 
   // Quiet time after going down
   // An INIT that the far side sent before our reset can still be in flight. We stay down for
@@ -147,7 +126,7 @@ module link_ctrl
     state_next = state_q;
     case (state_q)
       FLUSH_IDLE: begin
-        if (fab_idle & fab_idle_q & ack_settled) begin
+        if (!fab_ack_sync & ack_settled) begin
           state_next = FLUSH_REQUEST;
         end
       end

@@ -67,19 +67,21 @@ def run(binary, log_dir, test, period, seed):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--rtl", help="git revision whose rtl/ is swept (default: the working tree)")
+    parser.add_argument("--source", default=".", help="folder with the bench, design.json and rtl/ (the ECO's patched copy)")
+    parser.add_argument("--rtl", help="git revision of the project whose rtl/ is swept (default: the source's rtl/)")
     parser.add_argument("--out", default="build/withdraw_sweep", help="build and log folder")
     parser.add_argument("--jobs", type=int, default=4, help="build threads and runs at a time")
     parser.add_argument("--seeds", type=int, default=6, help="seeds 1 to N")
     parser.add_argument("--periods", default=",".join(PERIODS_NS), help="fabric clock periods in ns")
     args = parser.parse_args()
 
-    name = args.rtl if args.rtl else "worktree"
-    out = os.path.join(args.out, re.sub(r"[^\w.-]", "_", name))
+    name = args.rtl if args.rtl else "source"
+    out = os.path.abspath(os.path.join(args.out, re.sub(r"[^\w.-]", "_", name)))
     os.makedirs(os.path.join(out, "logs"), exist_ok=True)
+    rtl_dir = export_rtl(args.rtl, out) if args.rtl else "rtl"
+    os.chdir(args.source)
     with open("design.json") as stream:
         design = json.load(stream)
-    rtl_dir = export_rtl(args.rtl, out) if args.rtl else "rtl"
     binary = build(design, rtl_dir, out, args.jobs)
 
     periods = args.periods.split(",")

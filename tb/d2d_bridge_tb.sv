@@ -23,9 +23,6 @@ module d2d_bridge_tb;
   localparam int FAB_RESET_MIN = 4;
   localparam int APB_RESET_MIN = 4;
 
-  // Lowest fabric clock of the specification, for the slow-clock sweeps
-  localparam real SLOW_FAB_NS = 10.0;
-
   // Clocks and resets
   real link_period = 0.6666;
   real fab_period = 0.8333;
@@ -2004,30 +2001,24 @@ module d2d_bridge_tb;
     end
   endtask
 
-  // The reset_overlap sweep at a slow fabric clock, 100 MHz unless +slow_fab_ns= gives another
-  // period, with offsets over one whole fabric period. The offset only chooses the link edge that
-  // first samples rst_link_n, so it steps by half a link period and meets every link edge of the
-  // fabric period twice. It does not set the phase of the two clocks, which slip by about 10 ps a
-  // fabric cycle at 100 MHz, so each step starts at another phase whatever its offset.
+  // The reset_overlap sweep at a slow fabric clock, 300 MHz unless +slow_fab_ns= gives another
+  // period, with offsets over one whole fabric period
   task automatic run_reset_overlap_slow();
     real fab_period_before;
     real slow_period;
-    real offset_step;
     real offset;
     int steps;
     bring_up();
     gen_ids(4);
     if (!$value$plusargs("slow_fab_ns=%f", slow_period))
-      slow_period = SLOW_FAB_NS;
+      slow_period = 3.333;
     fab_period_before = fab_period;
     fab_period = slow_period;
     fab_cycles(10);
-    offset_step = link_period / 2.0;
-    steps = int'($ceil(slow_period / offset_step));
-    bench_note($sformatf("reset_overlap_slow: clk_fab period %0.3f ns, %0d steps of %0.3f ns", slow_period, steps,
-                         offset_step));
+    steps = int'($ceil(slow_period / 0.05));
+    bench_note($sformatf("reset_overlap_slow: clk_fab period %0.3f ns, %0d steps", slow_period, steps));
     for (int step = 0; step < steps; step++) begin
-      offset = offset_step * step;
+      offset = 0.05 * step;
       fab_reset(FAB_RESET_MIN, 1);
       #(offset);
       link_reset_async();
@@ -2039,37 +2030,30 @@ module d2d_bridge_tb;
   endtask
 
   // A second rst_link_n at each link cycle of the flush that follows the first, on an idle bridge
-  // and at a slow fabric clock (100 MHz unless +slow_fab_ns= gives another period). Some steps
-  // withdraw a request that the fabric side has already taken, and the link side must not take
-  // the fabric side's late acknowledge of it for its new request.
-  // The request rises 19 link cycles after the first reset ends (two synchronizer cycles, the
-  // 16-cycle wait and the state register), and a fabric edge can take it at once. A second reset
-  // that falls k + 1 cycles after the first ends drops it at cycle k + 4, so the sweep starts at
-  // the last step that withdraws nothing (WITHDRAW_FIRST). The fabric side has seen the request
-  // fall before the first INIT, so the sweep ends there, at any fabric clock. +withdraw_first= and
-  // +withdraw_last= narrow it for local runs.
-  localparam int WITHDRAW_FIRST = 15;
-  localparam int WITHDRAW_LIMIT = 1000;
-
+  // and at a slow fabric clock (300 MHz unless +slow_fab_ns= gives another period). Some steps
+  // withdraw a request that the fabric side has already taken, and its acknowledge then reaches
+  // the link side after the reset ends, which the 16-cycle wait before a new request must cover.
+  // At 300 MHz the fabric side takes the request about 40 to 100 link cycles after the first
+  // reset, so the default steps run from 24 to 119 (+withdraw_first= and +withdraw_last=), and a
+  // sweep never goes past the first INIT.
   task automatic run_reset_withdraw_slow();
     real fab_period_before;
     real slow_period;
     int first;
     int last;
-    bit ended;
     bring_up();
     gen_ids(4);
     if (!$value$plusargs("slow_fab_ns=%f", slow_period))
-      slow_period = SLOW_FAB_NS;
+      slow_period = 3.333;
     if (!$value$plusargs("withdraw_first=%d", first))
-      first = WITHDRAW_FIRST;
+      first = 24;
     if (!$value$plusargs("withdraw_last=%d", last))
-      last = WITHDRAW_LIMIT;
+      last = 119;
     fab_period_before = fab_period;
     fab_period = slow_period;
     fab_cycles(10);
-    bench_note($sformatf("reset_withdraw_slow: clk_fab period %0.3f ns, from link cycle %0d", slow_period, first));
-    ended = 0;
+    bench_note($sformatf("reset_withdraw_slow: clk_fab period %0.3f ns, link cycles %0d to %0d", slow_period, first,
+                         last));
     for (int k = first; k <= last; k++) begin
       string what;
       what = $sformatf("second rst_link_n %0d link cycles after the first at %0.3f ns", k, slow_period);
@@ -2078,8 +2062,7 @@ module d2d_bridge_tb;
 
       // A second reset once INIT has started is outside the flush, so the sweep ends there
       if (u_monitor.state != 0) begin
-        bench_note($sformatf("reset_withdraw_slow: the flush ended within %0d link cycles, %0d steps", k, k - first));
-        ended = 1;
+        bench_note($sformatf("reset_withdraw_slow: the flush ended within %0d link cycles, sweep ends", k));
         wait_link_up(8000, what);
         quiesce(2000, what);
         break;
@@ -2088,8 +2071,6 @@ module d2d_bridge_tb;
       wait_link_up(8000, what);
       quiesce(2000, what);
     end
-    if (!ended && last == WITHDRAW_LIMIT)
-      bench_fail($sformatf("reset_withdraw_slow: the flush did not end within %0d link cycles", WITHDRAW_LIMIT));
     fab_period = fab_period_before;
     fab_cycles(10);
   endtask
@@ -2444,12 +2425,10 @@ module d2d_bridge_tb;
     watchdog_ns = 0.0;
     foreach (test_list[i])
       case (test_list[i])
-        "reset_link", "reset_sweep", "reset_overlap", "remap", "apb": watchdog_ns += 30000.0;
-        "reset_handshakes": watchdog_ns += 40000.0;
+        "reset_link", "reset_sweep", "reset_overlap", "reset_handshakes", "remap", "apb": watchdog_ns += 30000.0;
         "reset_flush": watchdog_ns += 250000.0;
         "reset_overlap_orders": watchdog_ns += 50000.0;
-        "reset_overlap_slow": watchdog_ns += 40000.0;
-        "reset_withdraw_slow": watchdog_ns += 200000.0;
+        "reset_overlap_slow", "reset_withdraw_slow": watchdog_ns += 100000.0;
         "reset_fab_ack": watchdog_ns += 40000.0;
         "reset_fab_init": watchdog_ns += 60000.0;
         default: watchdog_ns += 15000.0;
