@@ -50,6 +50,7 @@ IN_DB := $(SHIFT_DIR)/d2d_bridge.odb
 SPEF_SS := $(FINAL_DIR)/d2d_bridge.spef
 SPEF_FF := $(FINAL_DIR)/d2d_bridge.spef
 NETLIST := $(FINAL_DIR)/d2d_bridge.v
+include eco/eco.mk
 include flow/layout_checks.mk
 include tools/sim.mk
 include tools/equivalence.mk
