@@ -7,7 +7,9 @@
 
 EQCHECK := eqcheck
 NETLIST ?= $(BUILD)/final/d2d_bridge.v
-EQUIVALENCE_REF := $(BUILD)/equivalence/reference/d2d_bridge.ref.v
+# A functional ECO passes its own reference and synthesis run: make feco_equivalence
+EQUIVALENCE_REF ?= $(BUILD)/equivalence/reference/d2d_bridge.ref.v
+EQUIVALENCE_SYNTH ?= $(SYNTH_DIR)
 EQUIVALENCE_DIR ?= $(BUILD)/equivalence/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 EQUIVALENCE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIVALENCE_REF_LIBS := $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
@@ -15,11 +17,11 @@ EQUIVALENCE_REF_LIBS := $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_22012
   $(EQUIVALENCE_LIB_DIR)/fakeregfile_128x64.lib $(EQUIVALENCE_LIB_DIR)/fakeregfile_64x64.lib
 
 .PHONY: equivalence
-equivalence: $(EQUIVALENCE_REF) $(SYNTH_DIR)/d2d_bridge.v $(NETLIST) tools/equivalence.yaml tools/remove_ports.py
+equivalence: $(EQUIVALENCE_REF) $(EQUIVALENCE_SYNTH)/d2d_bridge.v $(NETLIST) tools/equivalence.yaml tools/remove_ports.py
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	cp $(EQUIVALENCE_REF) $(EQUIVALENCE_REF).boxes $(EQUIVALENCE_DIR)/in/
-	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	cp -r $(EQUIVALENCE_SYNTH)/stages $(EQUIVALENCE_DIR)/in/stages
 	$(PYTHON) tools/remove_ports.py --top d2d_bridge --port scan_out $(NETLIST) $(EQUIVALENCE_DIR)/in/d2d_bridge.v
 	sed -e 's|@LIB_DIR@|$(EQUIVALENCE_LIB_DIR)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml \
 	  > $(EQUIVALENCE_DIR)/job.yaml
@@ -31,7 +33,22 @@ equivalence: $(EQUIVALENCE_REF) $(SYNTH_DIR)/d2d_bridge.v $(NETLIST) tools/equiv
 
 # Reference: the clock gate cell and the macros stay cells of their Liberty, so the macros are
 # compared at their pins
-$(EQUIVALENCE_REF): $(call content,$(RTL_FILES) tools/equivalence.mk)
-	mkdir -p $(dir $@)
+define write_reference
+	mkdir -p $(dir $(1))
 	$(SYNTH) ref --top d2d_bridge $(addprefix --lib ,$(EQUIVALENCE_REF_LIBS)) --remove-port scan_out \
-	  --findings $@.findings --threads $(THREADS) -o $@ $(RTL_FILES) > $@.log 2>&1 || (cat $@.log; exit 1)
+	  --findings $(1).findings --threads $(THREADS) -o $(1) $(2) > $(1).log 2>&1 || (cat $(1).log; exit 1)
+endef
+
+$(BUILD)/equivalence/reference/d2d_bridge.ref.v: $(call content,$(RTL_FILES) tools/equivalence.mk)
+	$(call write_reference,$@,$(RTL_FILES))
+
+# The ECO's final netlist against its patched RTL, guided by the stages of the ECO's own synthesis
+FECO_EQUIVALENCE_REF := $(FECO)/equivalence/reference/d2d_bridge.ref.v
+
+$(FECO_EQUIVALENCE_REF): $(call content,$(FECO_SOURCE)/sources.sha256 tools/equivalence.mk)
+	$(call write_reference,$@,$(FECO_RTL_FILES))
+
+.PHONY: feco_equivalence
+feco_equivalence: $(FECO_EQUIVALENCE_REF) $(FECO_SYNTH_DIR)/d2d_bridge.v $(FECO_FINAL_DIR)/d2d_bridge.v
+	$(MAKE) --no-print-directory equivalence NETLIST=$(FECO_FINAL_DIR)/d2d_bridge.v EQUIVALENCE_REF=$(FECO_EQUIVALENCE_REF) \
+	  EQUIVALENCE_SYNTH=$(FECO_SYNTH_DIR) EQUIVALENCE_DIR=$(FECO)/equivalence/final
