@@ -224,10 +224,11 @@ SIGNOFF_DIR := build/signoff/d2d_bridge
 .PHONY: signoff signoff-run project-checks check_macro_power
 # The project checks run after a failing sign-off too, and either failure fails the target
 signoff:
-	$(MAKE) clean
-	$(MAKE) gds picture
+	$(MAKE) clean feco_clean
+	$(MAKE) gds picture feco
 	status=0; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory feco_signoff_run || status=1; \
 	  $(MAKE) --no-print-directory project-checks || status=1; \
 	  exit $$status
 

@@ -18,7 +18,8 @@ FECO_RELEASED := $(RTL_FILES) $(sort $(shell find tb tests/cases -type f 2>/dev/
 FECO_RTL_FILES = $(FECO_SOURCE)/rtl/d2d_pkg.sv $(filter-out %/d2d_pkg.sv,$(sort $(shell ls $(FECO_SOURCE)/rtl/*.sv)))
 FECO_LAYOUT_ENV = NETLIST=$(FECO_SYNTH_DIR)/d2d_bridge.v SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
 
-.PHONY: feco feco_source feco_synth feco_patch feco_shift feco_final feco_gds feco_picture feco_timing
+.PHONY: feco feco_source feco_synth feco_patch feco_shift feco_final feco_gds feco_picture feco_timing feco_clean \
+  feco_signoff_run
 feco: feco_gds feco_picture
 feco_source: $(FECO_SOURCE)/sources.sha256
 feco_synth: $(FECO_SYNTH_DIR)/d2d_bridge.v
@@ -73,3 +74,16 @@ $(FECO_FINAL_DIR)/timing.rpt: $(call content,$(FECO_FINAL_DIR)/d2d_bridge.spef f
 	$(call run_layout,flow/timing.tcl,$(FECO_FINAL_DIR)/timing,$(FECO_LAYOUT_ENV) IN_DB=$(FECO_SHIFT_DIR)/d2d_bridge.odb \
 	  SPEF=$(FECO_FINAL_DIR)/d2d_bridge.spef)
 	cp $(FECO_FINAL_DIR)/timing/timing.rpt $@
+
+feco_clean:
+	rm -rf $(FECO)
+
+# The whole sign-off of the ECO'd block, by its own configuration
+feco_signoff_run:
+	signoff run signoff/d2d_bridge_feco.toml -j 8 --out build/signoff/d2d_bridge_feco --record
+
+# Scan shift through every chain of the ECO'd netlist, with the chain order that the ECO stage wrote
+.PHONY: feco_scan_shift
+feco_scan_shift: $(FECO_FINAL_DIR)/d2d_bridge.v $(FECO_PATCH_DIR)/scan_chains.tsv
+	$(MAKE) --no-print-directory scan_shift NETLIST=$(FECO_FINAL_DIR)/d2d_bridge.v \
+	  SCAN_CHAINS=$(FECO_PATCH_DIR)/scan_chains.tsv SIM_DIR=$(FECO)/sim
