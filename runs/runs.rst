@@ -580,3 +580,13 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Sign-off <signoff.rst>`_
+   * - feco-1
+     - 23569b8 (flush-wait ECO on route-14)
+     - functional ECO, shift repair, final views, GDS; sign-off lock, design, size, structure, equiv, frozen, routing, placement, crossings, goals
+     - +9.9 / +25.0
+     - 0
+     - +8.0
+     - not read
+     - 0
+     - 16,158 standard cells, 96,847 cells
+     - `Functional ECO <eco.rst>`_
