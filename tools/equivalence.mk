@@ -52,3 +52,25 @@ $(FECO_EQUIVALENCE_REF): $(call content,$(FECO_SOURCE)/sources.sha256 tools/equi
 feco_equivalence: $(FECO_EQUIVALENCE_REF) $(FECO_SYNTH_DIR)/d2d_bridge.v $(FECO_FINAL_DIR)/d2d_bridge.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FECO_FINAL_DIR)/d2d_bridge.v EQUIVALENCE_REF=$(FECO_EQUIVALENCE_REF) \
 	  EQUIVALENCE_SYNTH=$(FECO_SYNTH_DIR) EQUIVALENCE_DIR=$(FECO)/equivalence/final
+
+# The ECO's final netlist against the patched synthesized netlist, with registers paired by name.
+# It proves every net that the ECO stage reused, and runs after the ECO's final stage.
+FECO_PAIRED_DIR := $(FECO)/equivalence/paired
+
+.PHONY: feco_paired_equivalence
+feco: feco_paired_equivalence
+feco_paired_equivalence: $(FECO_PAIRED_DIR)/verdict.txt
+
+$(FECO_PAIRED_DIR)/verdict.txt: $(call content,$(FECO_SYNTH_DIR)/d2d_bridge.v $(FECO_FINAL_DIR)/d2d_bridge.v \
+    tools/equivalence_paired.yaml tools/remove_ports.py)
+	rm -rf $(FECO_PAIRED_DIR)
+	mkdir -p $(FECO_PAIRED_DIR)/in
+	$(PYTHON) tools/remove_ports.py --top d2d_bridge --port scan_out $(FECO_SYNTH_DIR)/d2d_bridge.v $(FECO_PAIRED_DIR)/in/golden.v
+	$(PYTHON) tools/remove_ports.py --top d2d_bridge --port scan_out $(FECO_FINAL_DIR)/d2d_bridge.v $(FECO_PAIRED_DIR)/in/d2d_bridge.v
+	sed -e 's|@LIB_DIR@|$(EQUIVALENCE_LIB_DIR)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence_paired.yaml \
+	  > $(FECO_PAIRED_DIR)/job.yaml
+	cd "$$(readlink -f $(FECO_PAIRED_DIR))" && { \
+	  $(MEASURE) -o resources.txt $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out || tail -20 eqcheck.out; cat resources.txt; \
+	  if [ $$status -eq 0 ]; then grep -h 'Verdict' eqcheck.out > verdict.txt.new; fi; exit $$status; }
+	mv $(FECO_PAIRED_DIR)/verdict.txt.new $@
