@@ -31,8 +31,9 @@ proc extracted_timing {name} {
 set timing_before [extracted_timing before]
 
 # Cell functions
-# Each output of a combinational cell becomes a procedure over its input pins. Values are
-# words of random patterns, one bit a pattern, so that a net's word is its signature.
+# Each output of a combinational cell becomes a procedure over its input pins and a Verilog
+# expression. Values are words of random patterns, one bit a pattern, so that a net's word is
+# its signature.
 interp recursionlimit {} 20000
 set pattern_bits 512
 set pattern_mask [expr {(1 << $pattern_bits) - 1}]
@@ -53,12 +54,18 @@ foreach lib_cell [get_lib_cells */*] {
         regsub -all {(^|[^A-Za-z0-9_$])1([^A-Za-z0-9_]|$)} $body {\1$::pattern_mask\2} body
         set procedure "cell_[get_name $lib_pin]_$master"
         proc $procedure $inputs "expr {($body) & \$::pattern_mask}"
-        dict set outputs [get_name $lib_pin] [list $procedure $inputs]
+        set verilog [string map {! ~ * & + |} $function]
+        regsub -all {[A-Za-z_][A-Za-z0-9_]*} $verilog "\x01&\x01" verilog
+        regsub -all {\m1\M} $verilog "1'b1" verilog
+        regsub -all {\m0\M} $verilog "1'b0" verilog
+        dict set outputs [get_name $lib_pin] [list $procedure $inputs $verilog]
     }
     if {!$sequential} { dict set functions $master $outputs }
 }
 
-# A leaf (port, register, clock gate or macro output) gets the same random word in both netlists
+# A leaf (port, register, clock gate or macro output) gets the same random word in both netlists.
+# Only scan_en is held at 0, as in the equivalence checks. test_mode stays random, because a net
+# that equals another only with test_mode low (a reset without its test bypass) is not that net.
 set leaf_words {}
 proc leaf_word {key} {
     if {![dict exists $::leaf_words $key]} {
@@ -66,7 +73,7 @@ proc leaf_word {key} {
         for {set part 0} {$part < $::pattern_bits / 16} {incr part} {
             set word [expr {($word << 16) | int(rand() * 65536)}]
         }
-        if {$key in {port:scan_en port:test_mode}} { set word 0 }
+        if {$key eq "port:scan_en"} { set word 0 }
         dict set ::leaf_words $key $word
     }
     return [dict get $::leaf_words $key]
@@ -244,6 +251,128 @@ proc old_word {net} {
     return $word
 }
 
+# Proof of two nets' equality
+# Both fan-in cones are written as Verilog over the same leaves, with scan_en held at 0, and a SAT
+# miter in Yosys proves them equal. A cone above the size limit, an open input or a time-out
+# leaves the pair undecided, and an undecided pair is treated as unequal.
+set proof_dir $out_dir/proofs
+file delete -force $proof_dir
+file mkdir $proof_dir
+set cone_limit 4000
+set proof_timeout 120
+set proof_count 0
+set proof_verdicts {proved 0 refuted 0 undecided 0}
+set leaf_ids {}
+
+proc leaf_id {key} {
+    if {$key eq "port:scan_en"} { return "1'b0" }
+    if {![dict exists $::leaf_ids $key]} { dict set ::leaf_ids $key "leaf_[dict size $::leaf_ids]" }
+    set id [dict get $::leaf_ids $key]
+    dict set ::cone_leaves $id $key
+    return $id
+}
+proc cone_gate {master pin operands} {
+    if {[incr ::cone_size] > $::cone_limit} {
+        return -code error -errorcode {ECO UNDECIDED} "a cone of more than $::cone_limit cells"
+    }
+    lassign [dict get $::functions $master $pin] procedure inputs function
+    set mapping {}
+    foreach input $inputs operand $operands { lappend mapping "\x01$input\x01" $operand }
+    set id "n$::cone_size"
+    lappend ::cone_lines "  wire $id = [string map $mapping $function];"
+    return $id
+}
+proc new_cone_net {net} {
+    if {[dict exists $::cone_ids $net]} { return [dict get $::cone_ids $net] }
+    set driver [dict get $::new_driver $net]
+    if {[lindex $driver 0] eq "port"} {
+        set id [leaf_id port:$net]
+    } else {
+        lassign $driver kind name pin
+        lassign [dict get $::new_cells $name] master pins
+        if {[is_leaf_master $master]} {
+            set id [leaf_id "$name/$pin"]
+        } else {
+            set inputs [lindex [dict get $::functions $master $pin] 1]
+            set id [cone_gate $master $pin [lmap input $inputs { new_cone_net [dict get $pins $input] }]]
+        }
+    }
+    dict set ::cone_ids $net $id
+    return $id
+}
+proc old_cone_net {net} {
+    if {$net eq "NULL"} { return -code error -errorcode {ECO UNDECIDED} "an open input in the database" }
+    set key [$net getName]
+    if {[dict exists $::cone_ids $key]} { return [dict get $::cone_ids $key] }
+    lassign [net_driver $net] kind driver
+    if {$kind eq ""} { return -code error -errorcode {ECO UNDECIDED} "net $key without a driver" }
+    if {$kind eq "port"} {
+        set id [leaf_id port:[$driver getName]]
+    } else {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$driver getMTerm] getName]
+        if {[is_leaf_master $master]} {
+            set id [leaf_id "[$inst getName]/$pin"]
+        } else {
+            set inputs [lindex [dict get $::functions $master $pin] 1]
+            set id [cone_gate $master $pin [lmap input $inputs { old_cone_net [[$inst findITerm $input] getNet] }]]
+        }
+    }
+    dict set ::cone_ids $key $id
+    return $id
+}
+proc cone_module {walker net} {
+    set ::cone_lines {}
+    set ::cone_ids {}
+    set ::cone_size 0
+    set output [$walker $net]
+    lappend ::cone_lines "  assign y = $output;"
+    return [join $::cone_lines \n]
+}
+# Returns proved, refuted or undecided, with the reason of an undecided pair
+proc prove_equal {new_net old_net} {
+    set ::cone_leaves {}
+    try {
+        set golden [cone_module new_cone_net $new_net]
+        set revised [cone_module old_cone_net $old_net]
+    } trap {ECO UNDECIDED} message {
+        dict incr ::proof_verdicts undecided
+        return "undecided, $message"
+    }
+    set name [format %s/pair_%d $::proof_dir [incr ::proof_count]]
+    set ports [lmap id [lsort -dictionary [dict keys $::cone_leaves]] { set id "input wire $id" }]
+    lappend ports "output wire y"
+    set file [open $name.v w]
+    puts $file "// $new_net of the netlist against [$old_net getName] of the database"
+    foreach id [lsort -dictionary [dict keys $::cone_leaves]] { puts $file "// $id [dict get $::cone_leaves $id]" }
+    puts $file "`default_nettype none"
+    foreach module {golden revised} body [list $golden $revised] {
+        puts $file "module $module ([join $ports {, }]);\n$body\nendmodule"
+    }
+    close $file
+    set file [open $name.ys w]
+    puts $file "read_verilog $name.v\nmiter -equiv -flatten -make_outputs golden revised miter\nhierarchy -top miter"
+    puts $file "sat -verify -prove trigger 0 -timeout $::proof_timeout miter"
+    close $file
+    file delete $name.log
+    catch { exec yosys -q -l $name.log -s $name.ys }
+    set file [open $name.log]
+    set log [read $file]
+    close $file
+    if {[string match "*no model found: SUCCESS!*" $log]} {
+        set verdict proved
+    } elseif {[string match "*model found: FAIL!*" $log]} {
+        set verdict refuted
+    } elseif {[string match "*TIMEOUT!*" $log]} {
+        set verdict "undecided, the solver's time-out"
+    } else {
+        error "functional_eco: Yosys gave no verdict on $name.v"
+    }
+    dict incr ::proof_verdicts [lindex [split $verdict ,] 0]
+    return $verdict
+}
+
 # Changed endpoints: a signature that differs, or an endpoint of a new register
 set changed {}
 set compared 0
@@ -310,11 +439,11 @@ foreach name $added_registers {
     dict set copied [dict get $pins QN] $output
 }
 
-# Cone copies, down to the leaves or to a net of the database with the same signature. A
-# signature stands for its function only where it has enough ones and zeros: a net that is
-# almost always 0 (a wide compare, say) would match every other such net. A wrong match is
-# caught by the equivalence checks that follow, never here.
+# Cone copies, down to the leaves or to a net of the database that is proved equal. A signature
+# only proposes candidates, and one with too few ones or zeros (a wide compare, say) proposes
+# none, since it matches every other such net.
 set balance_bits 16
+set proof_tries 4
 set signature_nets {}
 # Of equal nets the one with the fewest loads is taken, and never one behind a hold cell, whose
 # delay is not wanted on a new path
@@ -328,15 +457,20 @@ proc reuse_cost {name} {
 dict for {name word} $old_words {
     set ones [string length [string map {0 ""} [format %llb $word]]]
     if {$ones < $balance_bits || $ones > $pattern_bits - $balance_bits} continue
-    set cost [reuse_cost $name]
-    if {[dict exists $signature_nets $word] && [lindex [dict get $signature_nets $word] 1] <= $cost} continue
-    dict set signature_nets $word [list $name $cost]
+    dict lappend signature_nets $word [list $name [reuse_cost $name]]
 }
 set reused_nets 0
+# The first few candidates, cheapest first, are proved in turn
 proc matching_net {net} {
     set word [new_word $net]
     if {![dict exists $::signature_nets $word]} { return "" }
-    return [$::block findNet [lindex [dict get $::signature_nets $word] 0]]
+    foreach candidate [lrange [lsort -integer -index 1 [dict get $::signature_nets $word]] 0 $::proof_tries-1] {
+        set old [$::block findNet [lindex $candidate 0]]
+        set verdict [prove_equal $net $old]
+        puts "functional_eco: reuse of [$old getName] for $net $verdict"
+        if {$verdict eq "proved"} { return $old }
+    }
+    return ""
 }
 set copied_cells {}
 proc copied_cell {name} {
@@ -423,6 +557,16 @@ proc sweep {net} {
     foreach input [lsort -unique $inputs] { sweep $input }
 }
 foreach net $old_nets { sweep $net }
+
+# Each changed endpoint is proved equal to the netlist's before anything is placed
+foreach key $changed {
+    regexp {^(.*)/([^/]*)$} $key -> name pin
+    set verdict [prove_equal [dict get $new_endpoints $key] [[[$block findInst $name] findITerm $pin] getNet]]
+    puts "functional_eco: endpoint $key $verdict"
+    if {$verdict ne "proved"} { error "$stage: endpoint $key is not proved equal to the netlist ($verdict)" }
+}
+puts "functional_eco: [dict get $proof_verdicts proved] pairs proved, [dict get $proof_verdicts refuted] refuted,\
+    [dict get $proof_verdicts undecided] undecided"
 
 # First places: the mean of the placed pins around each new cell, refined a few times
 proc centre {inst} {
