@@ -19,7 +19,7 @@ FECO_RTL_FILES = $(FECO_SOURCE)/rtl/d2d_pkg.sv $(filter-out %/d2d_pkg.sv,$(sort 
 FECO_LAYOUT_ENV = NETLIST=$(FECO_SYNTH_DIR)/d2d_bridge.v SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
 
 .PHONY: feco feco_source feco_synth feco_patch feco_shift feco_final feco_gds feco_picture feco_timing feco_clean \
-  feco_signoff_run
+  feco_signoff_run feco_flush_skew
 feco: feco_gds feco_picture
 feco_source: $(FECO_SOURCE)/sources.sha256
 feco_synth: $(FECO_SYNTH_DIR)/d2d_bridge.v
@@ -74,6 +74,15 @@ $(FECO_FINAL_DIR)/timing.rpt: $(call content,$(FECO_FINAL_DIR)/d2d_bridge.spef f
 	$(call run_layout,flow/timing.tcl,$(FECO_FINAL_DIR)/timing,$(FECO_LAYOUT_ENV) IN_DB=$(FECO_SHIFT_DIR)/d2d_bridge.odb \
 	  SPEF=$(FECO_FINAL_DIR)/d2d_bridge.spef)
 	cp $(FECO_FINAL_DIR)/timing/timing.rpt $@
+
+# Delay of the three flush handshake bits into the link side's synchronizer, at SS
+feco_flush_skew: $(FECO)/flush_skew/flush_skew.rpt
+
+$(FECO)/flush_skew/flush_skew.rpt: $(call content,$(FECO_FINAL_DIR)/d2d_bridge.spef flow/flush_skew.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	rm -rf $(FECO)/flush_skew
+	$(call run_layout,flow/flush_skew.tcl,$(FECO)/flush_skew,$(FECO_LAYOUT_ENV) IN_DB=$(FECO_SHIFT_DIR)/d2d_bridge.odb \
+	  SPEF=$(FECO_FINAL_DIR)/d2d_bridge.spef)
+	grep -E '^flush_skew:' $(FECO)/flush_skew/stage.log
 
 feco_clean:
 	rm -rf $(FECO)
