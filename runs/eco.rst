@@ -54,14 +54,21 @@ What the ECO stage does
 The stage reads the release's routed database and the resynthesized netlist. It gives every
 port, register output, clock gate output and macro output the same 512-bit random word in both
 netlists and evaluates every net from the cells' Liberty functions, so that each net carries a
-signature of its function. It then compares the signature at every endpoint (register D, clock
-gate enables, macro inputs and output ports) and takes an endpoint whose signatures differ, or
-that belongs to a new register, as changed. For each changed endpoint it copies the fan-in cone
-of the new netlist into the database. A copied cone stops at a leaf, or at a database net whose
-signature equals the cone net's and has at least 16 ones and 16 zeros, so that an almost
-constant net (a wide compare) is never taken for another. Of equal nets the one with the fewest
-loads is taken, and never one behind a hold cell. A signature match is not a proof: the sign-off's
-equiv check and the project's equivalence check prove the result afterwards.
+signature of its function. Only ``scan_en`` is held at 0, as in the equivalence checks. It then
+compares the signature at every endpoint (register D, clock gate enables, macro inputs and
+output ports) and takes an endpoint whose signatures differ, or that belongs to a new register,
+as changed. For each changed endpoint it copies the fan-in cone of the new netlist into the
+database.
+
+A copied cone stops at a leaf, or at a database net that is proved equal to the cone net. The
+signatures only propose candidates. A database net is proposed when its signature equals the
+cone net's and has at least 16 ones and 16 zeros, and the four proposals with the fewest loads
+(never one behind a hold cell) are tried in that order. For each one the stage writes both
+fan-in cones as Verilog over the same leaves (``build/feco/patch/proofs``) and Yosys proves
+them equal with a SAT miter. A refuted pair, a cone of more than 4,000 cells, an open input or a
+solver time-out (120 s) means the net is not reused, and the gate is copied instead. Once every
+changed endpoint is rewired, its new cone in the database is proved equal to the netlist's in
+the same way, and the stage stops on any endpoint that is not proved.
 
 New flops take the release's choice for their kind, the SDFH scan twin of the synthesized DFFHQN.
 The release stitches every flop into a chain, synchronizer stages included (it only keeps a
@@ -74,33 +81,103 @@ are removed back to the registers. New cells start at the mean of their placed n
 legalized with every old cell locked. The wires of the touched nets are destroyed, and global and
 detailed routing run incrementally.
 
-The first routing missed setup at SS by 10.6 ps on the new ``link_req`` cone
-(``u_link_ctrl.state_q[1]`` to ``u_link_ctrl.link_req``, through five new gates). A repair round
-then runs with every old cell untouchable and locked, so only new cells are sized and buffered.
-Hold is repaired only where it misses, because the resizer pads every endpoint that meets hold
-narrowly once asked, which put 786 hold cells across the block in an earlier try of this stage.
+A repair round follows only where timing misses the ECO margins. It runs with every old cell
+untouchable and locked, so only new cells are sized and buffered. Hold is repaired only where it
+misses, because the resizer pads every endpoint that meets hold narrowly once asked, which put
+786 hold cells across the block in an early try of this stage.
 
-Results (run feco-1)
+The paired equivalence check (``make feco_paired_equivalence``) then compares the final netlist
+with the patched synthesized netlist, register by register with registers paired by name, and
+``make feco`` runs it after the final stage. ``make feco_equivalence`` compares the same netlist
+with the patched RTL. Both hold ``scan_en`` at 0 and leave ``test_mode`` free. tools/ names the
+tool and keeps its verdicts.
+
+The fault of run feco-1
+-----------------------
+
+In feco-1 the stage reused a database net whenever its signature matched, and both equivalence
+checks of the final netlist failed. The paired check named ``u_link_ctrl.link_req`` as the only
+register whose next state differs, with the reused net ``_037695_`` (the inverted output of
+``u_rst_link_sync.stage2_q``) in place of the synthesized netlist's ``_044564_``. That net is the
+link reset after the reset synchronizer's test bypass, ``test_mode ? rst_link_n : synchronized
+reset``, while ``_037695_`` is the synchronized reset alone. The two are equal whenever
+``test_mode`` is low, and the signatures held ``test_mode`` at 0, so they matched on every
+pattern. With ``test_mode`` high the new ``link_req`` cone no longer followed the reset port.
+The check against the RTL reported its first difference elsewhere, at the outbound register
+file's write enable and address. That trace was not followed back to ``link_req`` here, and the
+difference went away with the fix.
+
+Two more of feco-1's reuses were wrong, which the proofs found once they were added. The
+synthesized netlist's ``_063332_`` and ``_063349_`` are terms of the link state's next state that
+combine ``fab_restart_sync`` with the received flit's CRC compare (``crc_field_q`` against
+``crc_q``). That wide compare takes one value on almost every random pattern, so the nets that
+feco-1 reused for them, ``_036077_`` and ``_070737_``, had the same signatures while differing
+where the compare takes the other value. The sign-off's equiv passed feco-1 with ``test_mode`` held at 0, so these two changed no
+register's next state in its comparison, but a signature match had been taken for a proof in
+three places.
+
+The fix is in three parts. The signatures no longer hold ``test_mode``, every reused net is
+proved as described above, and every changed endpoint is proved before placement. The proofs
+were seen to refuse a wrong net. With ``test_mode`` held at 0 again in a scratch run of the
+stage (``build/feco/probe_test_mode``, not committed), ``_037695_`` was proposed for
+``_044574_`` (a buffered copy of ``_044564_``) and refuted, and the next candidate (``net8212``)
+was proved:
+
+.. code-block:: text
+
+   functional_eco: reuse of _037695_ for _044574_ refuted
+   functional_eco: reuse of net8212 for _044574_ proved
+   functional_eco: reuse of _070737_ for _063349_ refuted
+   functional_eco: reuse of _036077_ for _063332_ refuted
+   functional_eco: 21 pairs proved, 3 refuted, 0 undecided
+
+The paired check was seen to fail on the feco-1 netlist (not equivalent at ``link_req`` in
+4.1 s) before the stage was changed.
+
+Why the sign-off's equiv passed feco-1
+--------------------------------------
+
+The sign-off's equiv compares the final netlist with ``files.synth`` in functional mode, with
+the inputs of the ``[[inserted]]`` table held. That table held ``test_mode`` at 0 as well as
+``scan_en``, and its note in feco-1 said so ("compared only with scan_en = 0, test_mode = 0").
+``test_mode`` is an RTL input, not an inserted one, and the fault shows only with it high, so
+the check could not see it. It did not miss the fault for want of reachable states. Run feco-3
+ran the same equiv check on the feco-1 netlist with ``scan_en`` alone held, and it failed:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 118 s
+           fail registers: 1 of 24525 registers' next states differ from the synthesised netlist: u_link_ctrl.link_req
+           note: compared only with scan_en = 0
+
+The ECO's configuration now holds ``scan_en`` alone, with its reason. The release's configuration
+still holds ``test_mode`` at 0 and was left as it is.
+
+Results (run feco-4)
 --------------------
 
-The ECO stage found exactly the five endpoints of the change:
+The stage found the same five endpoints. It refuted the two CRC-term candidates above, proved
+16 reused nets in all, and proved every changed endpoint. The new ``link_req`` cone takes the reset from the
+reset tree's own net (``net8212``) and met timing without a repair round:
 
 .. code-block:: text
 
    functional_eco: 24525 registers resynthesized, 24522 in the database, 3 new, 0 gone
    functional_eco: 29726 endpoints compared on 512 patterns, 5 changed
-   functional_eco: changed u_link_ctrl.u_fab_sync.stage1_q\[2\]$_DFF_P_/D
-   functional_eco: changed u_link_ctrl.u_fab_sync.stage2_q\[2\]$_DFF_P_/D
-   functional_eco: changed u_link_ctrl.state_q\[0\]$_SDFF_PP0_/D
-   functional_eco: changed u_link_ctrl.link_req$_SDFF_PP0_/D
-   functional_eco: changed u_link_ctrl.fab_idle_q$_SDFF_PP0_/D
-   functional_eco: 34 cells added (3 flops), 2 removed, 0 resized, 0 moved, 58 nets rerouted,
-     16 nets of the database reused, 1 repair rounds
+   functional_eco: reuse of _070737_ for _063349_ refuted
+   functional_eco: reuse of _073713_ for _063349_ proved
+   functional_eco: reuse of _036077_ for _063332_ refuted
+   functional_eco: reuse of _070736_ for _063332_ proved
+   functional_eco: endpoint u_link_ctrl.link_req$_SDFF_PP0_/D proved
+   functional_eco: 21 pairs proved, 2 refuted, 0 undecided
+   functional_eco: 25 cells added (3 flops), 2 removed, 0 resized, 0 moved, 57 nets rerouted,
+     16 nets of the database reused, 0 repair rounds
 
-The 34 cells are the 3 flops, 23 copied gates and 8 setup buffers of the repair round. The shift
-repair after it found shift hold met (7.99 ps against the 3 ps margin) and added nothing. The
-sign-off's frozen check, against the release's final DEF, counts the same cells and 90 rerouted
-nets, all within the ceilings:
+The 25 cells are the 3 flops and 22 copied gates. The 23 proofs took about 1 s of the stage's
+23 s. The shift repair found shift hold met (7.99 ps against the 3 ps margin) and added nothing.
+Both equivalence checks of the final netlist ended equivalent: the paired check in 5.3 s, and
+the check against the patched RTL in 22.5 s with 5,900 points compared. The sign-off's frozen
+check, against the release's final DEF, counts:
 
 .. list-table::
    :header-rows: 1
@@ -108,125 +185,168 @@ nets, all within the ceilings:
    * - figure
      - ceiling
      - feco-1
+     - feco-4
    * - cells_added
      - 60
      - 34
+     - 25
    * - cells_removed
      - 10
+     - 2
      - 2
    * - cells_resized
      - 10
      - 0
+     - 0
    * - cells_moved
      - 20
+     - 0
      - 0
    * - nets_rerouted
      - 200
      - 90
+     - 78
 
 Timing on extracted wires, worst over all clocks in ``func``, from the ECO stage and the final
-stage:
+stage of feco-4:
 
 .. list-table::
    :header-rows: 1
 
    * - slack (ps)
      - release
-     - after the first routing
-     - after the repair round
+     - after routing
      - final (after shift repair)
    * - setup, SS
      - +9.9
-     - -10.6
      - +9.9
      - +9.9
    * - setup, FF
-     - +179.8
      - +179.8
      - +179.8
      - n/a
    * - hold, SS
      - +21.9
      - +21.9
-     - +21.9
      - n/a
    * - hold, FF
      - +8.0
      - +8.0
-     - +8.0
      - +8.0 (worst of both corners)
 
-The first pass copied whole cones down to the registers. It added 99 cells, among them the
-received flit's CRC compare, and missed setup by 153.8 ps at SS. Reusing nets by signature
-brought that to 26 cells and -55.6 ps, with the reset tree's busiest net taken as a reused
-input. Taking the equal net with the fewest loads brought it to -10.6 ps, which the repair
-round mended.
+In feco-1 the first routing missed setup at SS by 10.6 ps on the ``link_req`` cone, and a repair
+round added 8 buffers. Its reused reset net ``_037695_`` is driven from about 100 um away
+(80.7, 37.0 um), where the cone lies near (125, 84) um. The first pass of the stage,
+before any reuse, copied whole cones down to the registers. It added 99 cells, among them the
+received flit's CRC compare, and missed setup by 153.8 ps at SS.
+
+Flush handshake bits at SS
+--------------------------
+
+The flush fix's argument takes the three bits of ``u_link_ctrl.u_fab_sync`` (``fab_ack``,
+``fab_restart`` and ``fab_req_seen``) to arrive within about 600 ps of each other, where a hang
+needs about 3 ns of skew. ``make feco_flush_skew`` measured each bit on the feco-4 block at SS
+with extracted wires. The
+data path runs from the launching flop's clock pin to the D pin of the first synchronizer stage,
+clock to output included. The crossing's ``set_max_delay 666.6 -ignore_clock_latency`` starts
+the path at 0 on that clock pin, and the clock arrivals are given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - launching flop
+     - data path (ps)
+     - launch clock (ps)
+     - capture clock (ps)
+     - from the clk_fab edge (ps)
+     - max-delay slack (ps)
+   * - fab_ack
+     - ``u_in_crossing.fab_ack_q``
+     - 114.2
+     - 323.6
+     - 275.1
+     - 437.8
+     - 518.0
+   * - fab_restart
+     - ``u_in_crossing.fab_restart_q``
+     - 158.5
+     - 321.3
+     - 274.7
+     - 479.7
+     - 471.3
+   * - fab_req_seen
+     - ``u_in_crossing.u_link_status_sync.stage2_q[1]``
+     - 196.9
+     - 323.6
+     - 276.4
+     - 520.5
+     - 424.6
+
+The data paths spread over 82.7 ps, and 82.8 ps counted from the clk_fab edge. The three
+capture flops share the clock leaf ``clknet_leaf_122_clk_link`` and see their clock within
+1.7 ps of each other. The constraint bounds each data path from above only, to 666.6 ps less the
+setup time (about 632 ps), so by the constraints alone the spread could reach about 632 ps plus
+the launch clock skew. That is above the 600 ps of the argument, though far below 3 ns. A
+bound on the spread itself, rather than on each path, is not in the constraints.
 
 Sign-off of the ECO'd block
 ---------------------------
 
 Run feco-1 (``--only lock,design,size,structure,equiv,frozen,routing,placement,crossings,goals``)
 and run feco-2 (``--only frozen,slack``, after the frozen table's except list was filled in from
-feco-1) on ``signoff/d2d_bridge_feco.toml``:
+feco-1) were on the feco-1 netlist. Their equiv check passed with ``test_mode`` held, as above.
+Run feco-3 (``--only equiv``) failed that netlist with ``test_mode`` free. Run feco-4
+(``--only lock,design,size,structure,equiv,frozen,routing,placement,crossings,slack,electrical,clocks,goals``,
+``-j 4``) is on the netlist of the proved stage:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
-   PASS  size         2 of 2 items passed, 60 s
-   PASS  placement    4 of 4 items passed, 62 s
-   PASS  structure    7 of 7 items passed, 67 s
-   PASS  equiv        6 of 6 items passed, 174 s
-           note: compared only with scan_en = 0, test_mode = 0
-   PASS  crossings    8 of 8 items passed, 180 s
-   PASS  design       14 of 14 items passed, 183 s
-   FAIL  frozen       4 of 6 items passed, 220 s
-           fail placement: 2 changes: _120807_ (removed), _124339_ (removed)
-           fail clock_tree: 3 changes: u_link_ctrl.fab_idle_q$_SDFF_PP0_ (added), ...
-   PASS  routing      6 of 6 items passed, 539 s
-   ERROR goals        6 of 8 items passed, 0 s
-           error bench_out_beats_per_kcycle: this run measured no figure bench_out_beats_per_kcycle
-   (feco-2)
-   PASS  frozen       7 of 7 items passed, 213 s
+   PASS  placement    4 of 4 items passed, 63 s
+   PASS  size         2 of 2 items passed, 67 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  crossings    8 of 8 items passed, 208 s
+   PASS  design       14 of 14 items passed, 218 s
+   PASS  frozen       7 of 7 items passed, 248 s
            note: placement: frozen.except allows 2 changes
            note: clock_tree: frozen.except allows 3 changes
-   PASS  slack        36 of 36 items passed, 455 s
-   figures: period_ns=0.6666 setup_slack_ns=0.022645 hold_slack_ns=0.007878
+   PASS  equiv        6 of 6 items passed, 509 s
+           note: compared only with scan_en = 0
+   PASS  electrical   13 of 13 items passed, 625 s
+   PASS  slack        36 of 36 items passed, 627 s
+   PASS  routing      6 of 6 items passed, 662 s
+   PASS  clocks       22 of 22 items passed, 3104 s
+   ERROR goals        6 of 8 items passed, 0 s
+           error bench_out_beats_per_kcycle: this run measured no figure bench_out_beats_per_kcycle
+           error bench_in_beats_per_kcycle: this run measured no figure bench_in_beats_per_kcycle
+   figures: synth_cells=74917 die_area_um2=42608 core_area_um2=41667 cell_area_um2=16157 wire_length_um=9.5555e+05
+     period_ns=0.6666 setup_slack_ns=0.022645 hold_slack_ns=0.007879
+   SIGNOFF FAIL d2d_bridge_feco (not signed off): 11 passed; failed: goals; not applicable: lock
 
-The frozen table keeps ports, pins, pin order, outline, placement and the clock tree. Its except
-list holds the two removed next-state gates and the three new flops, each of which the failure of
-feco-1 named. The five ECO goals passed in feco-1 (34, 2, 0, 0 and 90 against their ceilings).
-The goals check still errs under ``--only``, because the throughput goals of the locked limits
-need the bench, which these runs left out. The sign-off's slack on the ECO'd block equals the
-release's whole run signoff-8 (+22.6 ps setup, +7.9 ps hold).
-
-The crossings check passed with one new entry, the fabric synchronizer's last stage
-(``u_in_crossing.u_link_status_sync.stage2_q[1]``) into the new third bit of
-``u_link_ctrl.u_fab_sync``. It was not run without that entry, so its failure on a missing entry
-was not seen here.
+The sign-off's slack on the ECO'd block is the same as in feco-2 and in the release's whole run
+signoff-8 (+22.6 ps setup, +7.9 ps hold), and the router reports no violation. The frozen table
+keeps ports, pins, pin order, outline, placement and the clock tree. Its except list holds the
+two removed next-state gates and the three new flops, with a reason for each.
+The sign-off has no check named after the netlist alone, so ``size`` and ``structure`` judge
+it, as in feco-1.
 
 What failed or was not run
 --------------------------
 
-``make feco_equivalence`` (the project's equivalence check of ``build/feco/final/d2d_bridge.v``
-against the patched RTL) ended NOT-EQUIVALENT after 247 s, with 5,900 points compared:
-
-.. code-block:: text
-
-   Found difference for PO: u_out_crossing.g_ram[0].u_ram.g_64.u_macro.waddr_in[3] (index 0)
-   diagnosis: points that differ, with registers paired by name or behaviour (463):
-     u_out_crossing.g_ram[0].u_ram.g_64.u_macro.wen_in, ...waddr_in[5], ...waddr_in[4], ...
-   Verdict: NOT-EQUIVALENT (exit 1)
-
-The same job with the release's synthesis stages as hints gave the same difference, so the hints
-are not its cause. The differing points are the outbound crossing's register-file inputs, which the
-ECO does not touch, while the sign-off's equiv check proved the same netlist equal to the patched
-RTL's synthesis (6 of 6 items). It is open whether the release's own final netlist shows the same
-difference in this check on this build: ``make equivalence`` on the release was not run here.
-Until that is settled the ECO'd netlist has no passing proof against its RTL by this check.
+The goals check erred in feco-4, as in feco-1, because the throughput goals of the locked
+limits need the bench, which these runs left out. Its other six items passed, among them the
+five ECO goals (25, 2, 0, 0 and 78 against 60, 10, 10, 20 and 200). The run's verdict is
+therefore SIGNOFF FAIL on the goals check alone. The run took 52 minutes, and the clocks
+check finished last.
 
 Not run: the bench, coverage, mutants and gate simulation on the patched RTL (the bench change
-comes on its own branch), the ``rtl``, ``electrical``, ``clocks``, ``antenna``, ``grid``, ``drc``,
-``lvs``, ``power`` and ``ir`` checks, the project's scan shift on the new chain order
-(``make feco_scan_shift``) and the other project checks. The lock check reads N/A in a worktree
-without the locked folder beside it. The shared limits now hold 3 mW a register file where the
+comes on its own branch), the ``rtl``, ``antenna``, ``grid``, ``drc``, ``lvs``, ``power`` and
+``ir`` checks, the project's scan shift on the new chain order (``make feco_scan_shift``) and the
+other project checks. The lock check reads N/A in a worktree without the locked folder beside
+it. The crossings check was not run without the ``fab_req_seen`` entry, so its failure on a
+missing entry has not been seen. The locked limits hold 3 mW a register file where the
 project's committed copy holds 0, which this branch leaves as it is.
+
+The signatures still decide which endpoints changed. An endpoint whose function changed but whose
+signature did not would be missed by the stage, and it is the paired check that would find it.
+The flush-skew figures are from one corner (SS) and are not a check with a limit.

@@ -590,3 +590,23 @@ deck runs in the whole sign-off.
      - 0
      - 16,158 standard cells, 96,847 cells
      - `Functional ECO <eco.rst>`_
+   * - feco-3
+     - a27bfdc on the feco-1 netlist
+     - sign-off equiv alone, with ``test_mode`` free: failed at ``u_link_ctrl.link_req``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Functional ECO <eco.rst>`_
+   * - feco-4
+     - 8afdad8 (reused nets proved)
+     - functional ECO, shift repair, final views, GDS, both equivalence checks equivalent; sign-off lock, design, size, structure, equiv, frozen, routing, placement, crossings, slack, electrical, clocks, goals (goals erred on the bench figures)
+     - +9.9 / +25.0
+     - 0
+     - +8.0
+     - not read
+     - 0
+     - 16,157 standard cells, 96,838 cells
+     - `Functional ECO <eco.rst>`_
