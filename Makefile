@@ -50,6 +50,7 @@ IN_DB := $(SHIFT_DIR)/d2d_bridge.odb
 SPEF_SS := $(FINAL_DIR)/d2d_bridge.spef
 SPEF_FF := $(FINAL_DIR)/d2d_bridge.spef
 NETLIST := $(FINAL_DIR)/d2d_bridge.v
+include eco/eco.mk
 include flow/layout_checks.mk
 include tools/sim.mk
 include tools/equivalence.mk
@@ -169,15 +170,6 @@ check_routed: $(FINAL_DIR)/timing.rpt
 clean:
 	rm -rf $(BUILD)
 
-# The withdrawn-request and reset-overlap sweeps over the whole flush at fabric clocks of 100 to
-# 300 MHz, in Verilator, on the RTL of the working tree or of the git revision WITHDRAW_RTL
-WITHDRAW_RTL ?=
-WITHDRAW_JOBS ?= 4
-
-.PHONY: withdraw_sweep
-withdraw_sweep:
-	$(PYTHON) scripts/withdraw_sweep.py --jobs $(WITHDRAW_JOBS) $(if $(WITHDRAW_RTL),--rtl $(WITHDRAW_RTL))
-
 # GDS merge of a routed DEF with the kit's cell layouts
 define run_gds_merge
 	$(MEASURE) -o $(2).resources.txt $(KLAYOUT_PYTHON) flow/gds_merge.py $(1) $(2) > $(2).log 2>&1 \
@@ -232,10 +224,11 @@ SIGNOFF_DIR := build/signoff/d2d_bridge
 .PHONY: signoff signoff-run project-checks check_macro_power
 # The project checks run after a failing sign-off too, and either failure fails the target
 signoff:
-	$(MAKE) clean
-	$(MAKE) gds picture
+	$(MAKE) clean feco_clean
+	$(MAKE) gds picture feco
 	status=0; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory feco_signoff_run || status=1; \
 	  $(MAKE) --no-print-directory project-checks || status=1; \
 	  exit $$status
 

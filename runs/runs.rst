@@ -602,7 +602,7 @@ deck runs in the whole sign-off.
      - `Protocol models <model.rst>`_
    * - withdraw-2
      - aace01c, RTL of 8e6003c and of fd010a2
-     - make withdraw_sweep: overlap and withdrawn-request sweeps over the whole flush at 100 to 300 MHz, released RTL fails at 125 and 100 MHz, committed RTL passes at every clock
+     - the sweep script: overlap and withdrawn-request sweeps over the whole flush at 100 to 300 MHz, released RTL fails at 125 and 100 MHz, committed RTL passes at every clock
      - n/a
      - n/a
      - n/a
@@ -620,3 +620,33 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Bench <bench.rst>`_
+   * - feco-1
+     - 23569b8 (flush-wait ECO on route-14)
+     - functional ECO, shift repair, final views, GDS; sign-off lock, design, size, structure, equiv, frozen, routing, placement, crossings, goals
+     - +9.9 / +25.0
+     - 0
+     - +8.0
+     - not read
+     - 0
+     - 16,158 standard cells, 96,847 cells
+     - `Functional ECO <eco.rst>`_
+   * - feco-3
+     - a27bfdc on the feco-1 netlist
+     - sign-off equiv alone, with ``test_mode`` free: failed at ``u_link_ctrl.link_req``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Functional ECO <eco.rst>`_
+   * - feco-4
+     - 8afdad8 (reused nets proved)
+     - functional ECO, shift repair, final views, GDS, both equivalence checks equivalent; sign-off lock, design, size, structure, equiv, frozen, routing, placement, crossings, slack, electrical, clocks, goals (goals erred on the bench figures)
+     - +9.9 / +25.0
+     - 0
+     - +8.0
+     - not read
+     - 0
+     - 16,157 standard cells, 96,838 cells
+     - `Functional ECO <eco.rst>`_
