@@ -590,3 +590,23 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Static IR drop <ir.rst>`_
+   * - signoff-9
+     - 2ea5c69
+     - make signoff on a clean checkout, 3 mW per register file: SIGNOFF PASS, 28 passed, every project check passed
+     - +22.6 / +27.6
+     - 0
+     - +7.9
+     - n/a
+     - 0 (router), kit deck: pass
+     - 16,154 (sign-off)
+     - `Sign-off <signoff.rst>`_
+   * - release-11
+     - 2ea5c69
+     - signoff run --release on the build of signoff-9: SIGNOFF PASS, 29 passed, nothing open
+     - +22.6 / +27.6
+     - 0
+     - +7.9
+     - n/a
+     - 0 (router), kit deck: pass
+     - 16,154 (sign-off)
+     - `Sign-off <signoff.rst>`_

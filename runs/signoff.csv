@@ -11,6 +11,7 @@ d2d_bridge,exceptions,27
 d2d_bridge,hold_slack_ns,0.007879
 d2d_bridge,max_delays_ns,0.6666
 d2d_bridge,period_ns,0.6666
+d2d_bridge,power_mw,236.276
 d2d_bridge,setup_slack_ns,0.022645
 d2d_bridge,synth_cells,74828
 d2d_bridge,timed_endpoints,104420

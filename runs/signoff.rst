@@ -563,3 +563,114 @@ Run ci-8 is ``.ci/run`` with an empty HOME and an empty environment on a fresh c
 
 The model step now runs the three Murphi models after the reference model's tests (25 runs, every
 one as expected, the longest ``flush_design_200mhz`` at 93 s).
+
+
+Run signoff-9
+-------------
+
+``make signoff`` on a clean checkout of commit 2ea5c69, which takes the specification's 3 mW per
+register file into the limits and drops the two tool rows of ``power`` and ``ir``. The layout came
+out identical to route-14 (DEF SHA-256 a8de01fe). Flow, sign-off and project checks took 76 minutes,
+and the sign-off ended::
+
+    PASS  slack        36 of 36 items passed, 945 s
+    PASS  bench        17 of 17 items passed, 1182 s
+    PASS  rtl          7 of 7 items passed, 1283 s
+            note: not a full proof: 101 of 77486 compare points rest on 20000 random cycles ...
+    PASS  power        5 of 5 items passed, 1748 s
+    PASS  ir           2 of 2 items passed, 2269 s
+    PASS  drc          3 of 3 items passed, 2460 s
+    PASS  mutants      2 of 2 items passed, 2588 s
+    SIGNOFF PASS d2d_bridge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The power and IR items of the run::
+
+    total: 236.3 mW on the run test=workload,seed=1, mode func, corner TT
+    annotated: 100 % (at least 95), of 379764 pins
+    drop/VDD: 2.5177 % (at most 3), 17.6 mV at clkbuf_7_41__f_clk_link (31.941, 37.53)
+    drop/VSS: 2.6136 % (at most 3), 18.3 mV at clkbuf_leaf_4__025688_ (189.54, 105.84)
+
+Every project check of the same ``make signoff`` passed: the random-start runs (24 of 24),
+check_routed, check_layout (clk_link insertion 232 to 324 ps at SS, skew 36.4 ps beyond the
+offsets, offsets +58.8/+29.1 and +34.2/+19.1 ps, hold buffers 4.01%, SLVT 7.27%), scan shift, reset
+X, the NAK loop (9 link cycles worst over 152 loops), equivalence (EQUIVALENT, 5,900 points),
+hand-off ports and timing, register-file power (7.40 to 8.31 mW at Liberty power) and the own
+drop, now with 3 mW added per register file (2.83% on each rail at 236.0 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-8 (fd010a2 limits)
+     - signoff-9 (2ea5c69)
+   * - verdict
+     - OPEN: power, ir (tool items)
+     - PASS, 28 checks
+   * - power (workload, TT)
+     - not run
+     - 236.28 mW (195.11 mW in the macros)
+   * - sign-off drop VDD / VSS
+     - not run
+     - 2.52% / 2.61%
+   * - own drop VDD / VSS
+     - 2.55% / 2.53% at 182.0 mW
+     - 2.83% / 2.83% at 236.0 mW
+   * - setup / hold
+     - +22.6 / +7.9 ps
+     - +22.6 / +7.9 ps
+   * - port skew
+     - 16.1 ps
+     - 16.1 ps
+   * - mutants, all / control
+     - 29 of 30 / 20 of 20
+     - 29 of 30 / 20 of 20
+   * - lines / branches
+     - 100% / 100%
+     - 100% / 100%
+   * - RTL simulation of the twelve runs
+     - 37.4 s
+     - 31.7 s
+   * - register comparison with the RTL
+     - 7 of 7, 101 points on random cycles
+     - 7 of 7, 101 points on random cycles
+
+The worst paths are those of signoff-8, to the picosecond, since the layout is the same. The run
+time of the twelve bench runs moves with the machine's load (31.7 s here against 37.4 s before on
+the same bench).
+
+The register comparison with the RTL (``rtl``) proves 77,385 of 77,486 points and leaves 101 to 64
+random runs of 20,000 cycles, with no difference. ``points.txt`` of the check lists them: the 32
+bits of ``u_rx_checker.crc_q``, 32 of ``u_tx_packer.beat_term_q``, 8 of ``u_tx_packer.state_q``, 18
+of ``u_tx_arbiter.crc_fix_q`` and 11 write-data bits (34 to 63) of replay macro 2, which hold the
+flit's CRC field (beat bits 160 to 191). Every one is the output of a CRC-32 XOR network of
+``crc32_beat`` over a 512-bit beat. Synthesis kept every register under its own name (24,522 kept,
+none merged, in its register record) and wrote each XOR network anew, sharing XOR gates between the
+32 output bits of one matrix, which is ordinary logic optimisation and not a setting of the script.
+The RTL's form gives each bit its own XOR tree, so the two networks have few equal inner points,
+and a SAT proof of two differently grouped parity trees over some 270 inputs is hard without XOR
+reasoning. The miter that the check wrote (``abc.rest.aig``) still left 64 of the 101 undecided
+after 200,000 conflicts each (ABC's ``&sat -C 200000`` on that file, 347 s). The cause therefore lies
+in the comparison, not in the synthesis script or in register naming, and the script is unchanged.
+The project's equivalence check, guided by the synthesis stages, proves the same netlist equal to
+the RTL at its 5,900 compare points, the outputs and macro pins (these write-data bits among them),
+with the registers free (EQUIVALENT).
+
+
+Run release-11
+--------------
+
+``signoff run signoff/d2d_bridge.toml -j 8 --release --out build/signoff/release11`` on the build of
+signoff-9 (the clean checkout of 2ea5c69), 53 minutes. With the release bars nothing may be open, and
+the record check compares the main figures with ``runs/signoff.csv`` as renewed by signoff-9::
+
+    PASS  rtl          7 of 7 items passed, 534 s
+    PASS  slack        36 of 36 items passed, 722 s
+    PASS  power        5 of 5 items passed, 1013 s
+    PASS  ir           2 of 2 items passed, 1380 s
+    PASS  mutants      2 of 2 items passed, 2026 s
+    PASS  sdc          24 of 24 items passed, 3162 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS d2d_bridge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal those of signoff-9. Release 1.1 is tagged on the commit that records these two
+runs; the commits between 2ea5c69 and it change only documents and run records.
