@@ -600,7 +600,9 @@ run the handshake as follows:
    cycles in a row. The fabric side acknowledges only while it sees the
    request, so an acknowledge of a request that ``rst_link_n`` withdrew is
    either seen and waited out, or never given, at any fabric clock from
-   100 MHz to 1.2 GHz.
+   100 MHz to 1.2 GHz. This rule comes with release 1.2, the ECO on release
+   1.1's database. Release 1.1 waits the 16 link cycles alone, which holds
+   for fabric clocks of about 300 MHz and above.
    A fabric reset shows on the link side as the restart level. Seen after
    the acknowledge, before or during INIT, it sends the link side back to a
    new request, because that reset may have acknowledged the old one on its

@@ -42,6 +42,26 @@ handshake model, commit c65cc39). The die's bounding box is the outline of RTL f
 156.6 x 81.6 um blocked, and the routed block's cells, taps and macros fill 70.1% of the L
 (29,826 um2).
 
+## Release 1.2 in work: the flush request at fabric clocks down to 100 MHz
+
+The chip runs `clk_fab` at 100 MHz in its low-power state. At 150 MHz and below, a flush request
+that a second `rst_link_n` withdraws can leave the fabric side of release 1.1 in its drain with
+AWREADY and ARREADY low (runs withdraw-1 and withdraw-2, and the flush handshake model, run
+model-2). The change makes the link side wait, before a new request, until both the acknowledge
+and the fabric side's synchronized view of the request, sent back through a third synchronizer bit,
+read low on two link cycles in a row. The model passes it at 100 MHz to 1.2 GHz and shows the
+two-cycle qualifier is needed (run model-2); the review table rows T1 to T4 hold its review.
+
+The chip has placed release 1.1, so the change is an ECO on its routed database. The released RTL,
+bench and scripts stay as they are and `make` still rebuilds release 1.1. The RTL and bench change
+is `eco/flush_wait.patch`, which `make feco` applies to a copy, synthesizes as the release is and puts
+into release 1.1's last routed database by `flow/functional_eco.tcl`: it proves every reused net
+equal before it uses it, adds 3 flops and 22 gates, removes 2 gates, moves no cell and reroutes the
+touched nets, then runs the release's repair, extraction and GDS stages. Its sign-off configuration
+is `signoff/d2d_bridge_feco.toml`, with the same limits, a `[frozen]` table against release 1.1's
+final DEF and ceilings on cells added, removed, resized and moved and nets rerouted. Status: see
+"What is closed and what is open".
+
 ## Targets and results
 
 Figures are from the whole sign-off signoff-9, run by `make signoff` on a clean checkout of commit
@@ -106,9 +126,9 @@ Open:
   `reset_fab_ack` sweeps the second sequence and passes on the old and the new `link_ctrl` alike,
   and `reset_fab_init` reaches the new restart in INIT_HEARD but also passes without it. The fix
   rests on the model.
-- The 16-cycle wait before a flush request holds for fabric clocks down to 200 MHz in the model and
-  150 MHz in simulation. At 125 MHz and below a withdrawn flush request still hangs the fabric side
-  (run withdraw-1). The specification names a 1.2 GHz fabric clock only.
+- Release 1.1's 16-cycle wait before a flush request holds for fabric clocks of about 300 MHz and
+  above: a withdrawn request hangs the fabric side at 125 and 100 MHz in simulation (withdraw-1,
+  withdraw-2) and at 150 MHz in the model (model-2). Release 1.2, above, is the change; @@FECO@@
 - Mutant 10 (bit 6 of the R reserved share) survives, because the register refuses every value that
   would set that bit. The bench writes such a value and checks the refusal, which the mutant does not
   change.
@@ -150,6 +170,8 @@ with an empty HOME and an empty environment on a fresh clone, run ci-8) passed a
 | `make handoff check_handoff` | GDS, abstract LEF, Liberty of func and shift at SS and FF, netlist, SPEF and SDC of the routed block, and their checks |
 | `make ir_layers check_ir check_macro_power` | static drop from the bumps, split by layer and held to 3%, and each register file's power (after a sign-off run) |
 | `make signoff` | a clean rebuild, the whole sign-off with `--record`, then the project's own checks |
+| `make feco feco_signoff_run` | the functional ECO of release 1.2 on release 1.1's database, and its sign-off |
+| `make feco_equivalence feco_paired_equivalence feco_withdraw_sweep` | the ECO'd netlist against the patched RTL and against its own synthesis, and the flush sweeps at 100 to 300 MHz in the patched copy |
 | `make model` | the three Murphi models, each with its rules switched off in turn (needs the Debian package rumur) |
 | `make ci` | the CI steps above |
 
