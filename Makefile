@@ -184,13 +184,19 @@ CI_DIR := $(BUILD)/ci
 CI_STEPS := ci-bench ci-random ci-flow ci-early ci-sim ci-equivalence ci-model
 
 .PHONY: ci $(CI_STEPS)
+# The model step uses a few cores for some minutes and reads no build, so it runs beside the others
+# and its output is printed at the end.
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/results.txt
-	@for step in $(CI_STEPS); do \
+	@$(MAKE) --no-print-directory ci-model > $(CI_DIR)/ci-model.log 2>&1 & model=$$!; \
+	for step in $(filter-out ci-model,$(CI_STEPS)); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "passed $$step" >> $(CI_DIR)/results.txt; \
 	  else echo "failed $$step" >> $(CI_DIR)/results.txt; fi; \
-	done
+	done; \
+	if wait $$model; then echo "passed ci-model" >> $(CI_DIR)/results.txt; \
+	else echo "failed ci-model" >> $(CI_DIR)/results.txt; fi; \
+	cat $(CI_DIR)/ci-model.log
 	@cat $(CI_DIR)/results.txt
 	@passed=$$(grep -c '^passed' $(CI_DIR)/results.txt); failed=$$(grep -c '^failed' $(CI_DIR)/results.txt); \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -135,10 +135,12 @@ The test command is `make ci` (`.ci/run` installs what it needs and calls it). I
 lock, design, bench, coverage and mutant checks, the flow from synthesis through detailed routing, the
 ECO and the GDS with the floorplan, routed-database and layout checks, the early sign-off on the placed
 DEF, scan shift, reset and NAK-loop simulations on the routed netlist, equivalence of the final netlist,
-the bench's runs from random start states, the reference model's tests and the three Murphi models,
-and ends with a line counting the steps that passed and failed. The last clean-clone run recorded here (`.ci/run`
+the bench's runs from random start states, the reference model's tests and the three Murphi models
+(beside the other steps), and ends with a line counting the steps that passed and failed. The last clean-clone run recorded here (`.ci/run`
 with an empty HOME and an empty environment on a fresh clone, run ci-8) passed all seven steps in
-1,589 s on commit 5bd6b84. The same run on release 1.1's commit is run ci-9 in the sign-off record.
+1,589 s on commit 5bd6b84. Run ci-9 of commit 4dce593 passed all seven steps in 1,814 s, over the 30 minutes that CI aims at,
+so the model step now runs beside the others; run ci-10 of the release commit is in the sign-off
+record.
 
 | command | what it does |
 |---|---|
