@@ -610,3 +610,23 @@ deck runs in the whole sign-off.
      - 0 (router), kit deck: pass
      - 16,154 (sign-off)
      - `Sign-off <signoff.rst>`_
+   * - ci-9
+     - 4dce593
+     - clean-clone CI, seven steps passed in 1,814 s, over the 30 minutes aimed at
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Sign-off <signoff.rst>`_
+   * - ci-10
+     - 50e2906 (v1.1)
+     - clean-clone CI with the model step beside the others, seven steps passed in 1,366 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Sign-off <signoff.rst>`_

@@ -674,3 +674,24 @@ the record check compares the main figures with ``runs/signoff.csv`` as renewed 
 
 The figures equal those of signoff-9. Release 1.1 is tagged on the commit that records these two
 runs; the commits between 2ea5c69 and it change only documents and run records.
+
+
+Clean-clone CI, runs ci-9 and ci-10
+-----------------------------------
+
+Run ci-9 is ``.ci/run`` with an empty HOME and an empty environment but for PATH, on a fresh clone
+of commit 4dce593, the record of signoff-9 and release-11. It passed all seven steps but took
+1,814 s (30 min 14 s), over the 30 minutes that CI aims at; the steps ran one after the other, the
+Murphi models last (about 7 minutes). The ``ci`` target now starts the model step first, beside
+the others, since it reads no build and uses few cores, and prints its output at the end. Run
+ci-10, the same on a fresh clone of commit 50e2906 (tag v1.1), passed all seven steps in 1,366 s
+(22 min 46 s)::
+
+    passed ci-bench
+    passed ci-random
+    passed ci-flow
+    passed ci-early
+    passed ci-sim
+    passed ci-equivalence
+    passed ci-model
+    7 passed, 0 failed

@@ -46,8 +46,9 @@ handshake model, commit c65cc39). The die's bounding box is the outline of RTL f
 
 Figures are from the whole sign-off signoff-9, run by `make signoff` on a clean checkout of commit
 2ea5c69, whose layout is identical to run route-14 (same DEF), and from the project checks of that
-same `make signoff`, unless a row names another run. Release 1.1 is tagged on the commit that
-records this run; the commits between 2ea5c69 and it change only documents and run records. Run
+same `make signoff`, unless a row names another run. Release 1.1 is tagged on commit 50e2906,
+which records this run; the commits between 2ea5c69 and it change only documents, run records and
+the order of the CI steps. Run
 records are in [runs/](runs/runs.rst).
 
 | target | specification | measured | run |
@@ -139,8 +140,8 @@ the bench's runs from random start states, the reference model's tests and the t
 (beside the other steps), and ends with a line counting the steps that passed and failed. The last clean-clone run recorded here (`.ci/run`
 with an empty HOME and an empty environment on a fresh clone, run ci-8) passed all seven steps in
 1,589 s on commit 5bd6b84. Run ci-9 of commit 4dce593 passed all seven steps in 1,814 s, over the 30 minutes that CI aims at,
-so the model step now runs beside the others; run ci-10 of the release commit is in the sign-off
-record.
+so the model step now runs beside the others. Run ci-10 of the release commit 50e2906 (tag v1.1)
+passed all seven steps in 1,366 s.
 
 | command | what it does |
 |---|---|
