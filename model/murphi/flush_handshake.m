@@ -11,11 +11,14 @@
 -- Abstractions, and why:
 --   Time runs in ticks of 1/6 ns, so the link clock (1.5 GHz) has an edge every
 --   LINK_PERIOD = 4 ticks and the fabric clock one every FAB_PERIOD ticks (5 for 1.2 GHz,
---   20 for 300 MHz, 30 for 200 MHz). Any event may wait a whole number of link periods,
---   so PHASES start phases of the fabric clock cover every phase: one at 1.2 GHz, four at
---   300 MHz, two at 200 MHz. The clocks are asynchronous, so a synchronizer flop that
---   samples within one tick of a change of its input may take either value, and with
---   SKEW the two bits of one synchronizer resolve on their own.
+--   20 for 300 MHz, 30 for 200 MHz, 40 for 150 MHz, 48 for 125 MHz, 60 for 100 MHz). Any
+--   event may wait a whole number of link periods, so PHASES start phases of the fabric
+--   clock cover every phase: one at 1.2 GHz, two at 200 MHz and four at the other clocks.
+--   The clocks are asynchronous, so a synchronizer flop that samples within one tick of a
+--   change of its input may take either value, and with SKEW the bits of one synchronizer
+--   resolve on their own.
+--   Nothing changes between two edges, so the model steps from one edge of either clock
+--   to the next, and events between them fire in any order before the next edge.
 --   Each reset is its synchronized form, asserted at any tick and held for at least
 --   RESET_EDGES edges of its clock (4 cycles at the port give 2 after the synchronizer).
 --   The quiet-time counter counts exactly up to ACK_SETTLE_CYCLES (16). The 128-cycle
@@ -29,13 +32,16 @@
 -- Properties: a request raised after the settle wait finds no acknowledge of an earlier
 -- request set or in flight, and the fabric side no longer sees the withdrawn request
 -- (the assumption that ACK_SETTLE_CYCLES rests on; without SETTLE_ON_RESTART, FLUSH_IDLE
--- entered on a fabric restart has no settle wait). link_ctrl enters FLUSH_CLEAR and FLUSH_RELEASE only for a
--- request that the fabric side has drained for: a ghost number follows each link_req
--- pulse through the synchronizer, the fabric side records the one it drained on, and a
--- low pulse that the synchronizer missed joins two requests into one.
+-- entered on a fabric restart has no settle wait). link_ctrl enters FLUSH_CLEAR and
+-- FLUSH_RELEASE only for a request that the fabric side has drained for: a ghost number
+-- follows each link_req pulse through the synchronizer, the fabric side records the one
+-- it drained on, and a low pulse that the synchronizer missed joins two requests into
+-- one. SETTLE_CHECK and CLEAR_CHECK switch these two checks off, so that a run can go on
+-- to the hang that a broken rule leads to.
 -- Time always goes on, so a deadlock of the handshake shows as a failure of the
 -- liveness property: from every state, once the resets have ended, the link is UP and
--- the fabric side is in FLUSH_UP.
+-- the fabric side is in FLUSH_UP. A run that never withdraws a request that the fabric
+-- side has seen fails its cover property, so a cut that loses that case is noticed.
 
 const
   LINK_PERIOD: 4;
@@ -52,7 +58,23 @@ const
   SETTLE_WAIT: true;
   RESTART_IN_FLUSH: true;
 
-  -- the two bits of one synchronizer may resolve differently on one edge
+  -- the echo wait, not in the design: the fabric side returns its synchronized request
+  -- (fab_req_seen) through a third bit of the link side's synchronizer, and FLUSH_IDLE
+  -- requests only when that echo and the acknowledge read low, with ECHO_TWO_CYCLES on this
+  -- and the previous link cycle
+  ECHO_WAIT: false;
+  ECHO_TWO_CYCLES: true;
+
+  -- check the settle wait's assumption on every new request, and that every clear is for
+  -- a drained request
+  SETTLE_CHECK: true;
+  CLEAR_CHECK: true;
+
+  -- stop at the first state of a hang of the fabric side in FLUSH_DRAIN, so that the
+  -- trace shows the whole sequence and not only the way into a state without a way out
+  HANG_CHECK: false;
+
+  -- the bits of one synchronizer may resolve differently on one edge
   SKEW: true;
 
   -- a fabric restart seen during INIT starts the flush again (in the heard state only on
@@ -93,6 +115,9 @@ var
   ack_sync: boolean;
   restart_stage1: boolean;
   restart_sync: boolean;
+  seen_stage1: boolean;
+  seen_sync: boolean;
+  idle_seen: boolean;
 
   -- fabric domain
   rst_fab: boolean;
@@ -105,6 +130,7 @@ var
   busy: boolean;
   req_stage1: boolean;
   req_sync: boolean;
+  seen_moved: boolean;
   up_stage1: boolean;
   up_sync: boolean;
 
@@ -126,12 +152,18 @@ begin
   return tick % FAB_PERIOD = phase % FAB_PERIOD;
 end;
 
+function edge_at(time: tick_t): boolean;
+begin
+  return time % LINK_PERIOD = 0 | time % FAB_PERIOD = phase % FAB_PERIOD;
+end;
+
 -- link_ctrl next state; flit is a good flit checked on this edge
 function link_next(flit: boolean): link_state_t;
 begin
   switch lstate
   case L_IDLE:
-    if !ack_sync & (down_count >= ACK_SETTLE_CYCLES | !SETTLE_WAIT) then
+    if !ack_sync & (down_count >= ACK_SETTLE_CYCLES | !SETTLE_WAIT)
+       & (!ECHO_WAIT | (!seen_sync & (idle_seen | !ECHO_TWO_CYCLES))) then
       return L_REQUEST;
     end;
   case L_REQUEST:
@@ -259,6 +291,20 @@ begin
   return link_edge() & (restart_moved | next_fab_restart() != fab_restart);
 end;
 
+-- fab_req_seen is the last flop of the fabric side's request synchronizer
+function next_req_seen(): boolean;
+begin
+  if fab_edge() then
+    return req_stage1;
+  end;
+  return req_sync;
+end;
+
+function seen_near(): boolean;
+begin
+  return ECHO_WAIT & link_edge() & (seen_moved | next_req_seen() != req_sync);
+end;
+
 function req_near(flit: boolean): boolean;
 begin
   return fab_edge() & (req_moved | next_link_req(flit) != link_req);
@@ -275,20 +321,23 @@ begin
 end;
 
 -- one tick; each flip takes the other value at a synchronizer flop that samples near a change
-ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: boolean;
-        flit: boolean do
+ruleset flip_ack: boolean; flip_restart: boolean; flip_seen: boolean; flip_req: boolean;
+        flip_up: boolean; flit: boolean do
   rule "tick"
-    (!flip_ack | ack_near()) & (!flip_restart | restart_near())
+    (!flip_ack | ack_near()) & (!flip_restart | restart_near()) & (!flip_seen | seen_near())
     & (!flip_req | req_near(flit)) & (!flip_up | up_near(flit))
     & (SKEW | !(ack_near() & restart_near()) | flip_ack = flip_restart)
+    & (SKEW | !(ack_near() & seen_near()) | flip_ack = flip_seen)
+    & (SKEW | !(restart_near() & seen_near()) | flip_restart = flip_seen)
     & (SKEW | !(req_near(flit) & up_near(flit)) | flip_req = flip_up)
     & (!flit | (link_edge() & !rst_link & lstate = L_UP & restart_sync))
   ==>
-  var new_req, new_up, new_ack, new_restart: boolean;
+  var new_req, new_up, new_ack, new_restart, old_seen, new_seen: boolean;
   var link_to: link_state_t;
   var fab_to: fab_state_t;
   var old_request_seen: boolean;
   var drained_before: request_t;
+  var gap: 1..HYPER;
   begin
     drained_before := drained;
 
@@ -298,6 +347,8 @@ ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: bo
     new_up := next_link_up(flit);
     new_ack := next_fab_ack();
     new_restart := next_fab_restart();
+    old_seen := req_sync;
+    new_seen := next_req_seen();
 
     -- fabric domain edge
     if fab_edge() then
@@ -348,12 +399,12 @@ ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: bo
         end;
       else
         if link_to != lstate & (link_to = L_CLEAR | link_to = L_RELEASE) then
-          if drained_before != request then
+          if CLEAR_CHECK & drained_before != request then
             error "link side clears for a request that the fabric side has not drained for";
           end;
         end;
         if link_to = L_REQUEST & lstate = L_IDLE then
-          if SETTLE_WAIT & (!restart_idle | SETTLE_ON_RESTART) & old_request_seen then
+          if SETTLE_CHECK & SETTLE_WAIT & (!restart_idle | SETTLE_ON_RESTART) & old_request_seen then
             error "request after the settle wait with an acknowledge of an earlier request possible";
           end;
           assert request < MAX_REQUEST "more flush requests than MAX_REQUEST";
@@ -385,17 +436,30 @@ ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: bo
         far_restart := false;
         lstate := link_to;
       end;
+      if ECHO_WAIT then
+        idle_seen := !ack_sync & !seen_sync;
+        seen_sync := seen_stage1;
+        seen_stage1 := sample(old_seen, new_seen, flip_seen);
+      end;
       ack_sync := ack_stage1;
       restart_sync := restart_stage1;
       ack_stage1 := sample(fab_ack, new_ack, flip_ack);
       restart_stage1 := sample(fab_restart, new_restart, flip_restart);
     end;
 
+    -- Nothing changes between edges, so time jumps to the next edge of either clock. A
+    -- change is near a flop only when that edge is the very next tick.
+    gap := 1;
+    while !edge_at((tick + gap) % HYPER) do
+      gap := gap + 1;
+    end;
+
     -- output registers
-    req_moved := new_req != link_req;
-    up_moved := new_up != link_up;
-    ack_moved := new_ack != fab_ack;
-    restart_moved := new_restart != fab_restart;
+    req_moved := gap = 1 & new_req != link_req;
+    up_moved := gap = 1 & new_up != link_up;
+    ack_moved := gap = 1 & new_ack != fab_ack;
+    restart_moved := gap = 1 & new_restart != fab_restart;
+    seen_moved := ECHO_WAIT & gap = 1 & new_seen != old_seen;
     if new_req != link_req then
       req_number_before := req_number;
     end;
@@ -405,7 +469,7 @@ ruleset flip_ack: boolean; flip_restart: boolean; flip_req: boolean; flip_up: bo
     fab_ack := new_ack;
     fab_restart := new_restart;
 
-    tick := (tick + 1) % HYPER;
+    tick := (tick + gap) % HYPER;
   end;
 end;
 
@@ -511,6 +575,9 @@ ruleset start_phase: phase_t do
     ack_sync := false;
     restart_stage1 := true;
     restart_sync := true;
+    seen_stage1 := false;
+    seen_sync := false;
+    idle_seen := false;
 
     rst_fab := true;
     fab_reset_edges := RESET_EDGES;
@@ -522,6 +589,7 @@ ruleset start_phase: phase_t do
     busy := false;
     req_stage1 := false;
     req_sync := false;
+    seen_moved := false;
     up_stage1 := false;
     up_sync := false;
 
@@ -536,3 +604,14 @@ end;
 
 liveness "both sides come up"
   !rst_link & !rst_fab & lstate = L_UP & fstate = F_UP;
+
+-- With no reset left, nothing can take the link down or raise a new request here.
+invariant "fabric side waits in FLUSH_DRAIN with the link up"
+  !HANG_CHECK
+  | !(resets_left = 0 & !rst_link & !rst_fab & lstate = L_UP & !far_restart
+      & !fab_restart & !restart_stage1 & !restart_sync
+      & fstate = F_DRAIN & !link_req & !req_stage1 & !req_sync);
+
+-- every run must reach the case that the settle wait and the echo wait are for
+cover "request withdrawn after the fabric side saw it"
+  rst_link & req_sync & (fstate = F_DRAIN | fstate = F_ACKED);
