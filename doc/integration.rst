@@ -562,3 +562,23 @@ inside the block's bounding box, because a LEF BLOCK is taken as a rectangle.
 The chip must not place its own cells in the notch beyond the PHY, since the
 block's power mesh stops at the notch edges and the block's IR analysis
 counted no load there.
+
+
+Release 1.2, the flush ECO
+--------------------------
+
+Release 1.2 lets the bridge run at every fabric clock from 100 MHz to
+1.2 GHz, as the chip's low-power state needs (interface, section "Reset and
+drain"). It comes as an ECO on release 1.1's routed database, so nothing
+changes for the chip at the block's boundary: ports, pin shapes, pin order,
+outline, macros and the power grid are those of release 1.1, and no cell of
+release 1.1 moved. The sign-off's frozen check of the ECO'd block compares it
+with release 1.1's final DEF and passes with the ports, pins, pin order,
+outline, placement and clock tree kept, but for two removed gates and three
+added flops (run feco-5). The three new flops hang on existing ``clk_link``
+leaf nets, so ``clk_link`` has three more sinks, and they sit in scan chain 2,
+a ``clk_link`` chain, which grows from 1,546 to 1,549 flops. The tester's
+pattern for that chain must take the new length and order from the ECO's
+chain list (``build/feco/patch/scan_chains.tsv``). The timing and hand-off
+views of release 1.1 stay valid at the boundary, since no port path changed;
+the ECO's own sign-off gives the same worst slacks as release 1.1.

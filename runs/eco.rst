@@ -11,8 +11,10 @@ synthesizes the copy as the release is synthesized, and runs ``flow/functional_e
 release's shift repair, final views, GDS merge and picture into ``build/feco``. The sign-off
 configuration of the ECO'd block is ``signoff/d2d_bridge_feco.toml``.
 
-The patch is written again, once the bench change is on its branch, with
-``git diff main BRANCH -- rtl tb tests/cases > eco/flush_wait.patch``.
+The patch now holds the bench change too (the 100 MHz default of the slow-clock tests, the
+withdrawn-request sweep to the first INIT, the shorter overlap sweep, the clock-gate cell model and
+the run list of ``design.json``). It is written again from its branch with
+``git diff main BRANCH -- rtl tb tests/cases design.json > eco/flush_wait.patch``.
 
 Ceilings
 --------
@@ -350,3 +352,81 @@ project's committed copy holds 0, which this branch leaves as it is.
 The signatures still decide which endpoints changed. An endpoint whose function changed but whose
 signature did not would be missed by the stage, and it is the paired check that would find it.
 The flush-skew figures are from one corner (SS) and are not a check with a limit.
+
+
+Run feco-5
+----------
+
+The patch with the bench change, the ECO stage of feco-4 (the netlist did not change, since the
+patched RTL is the same) and the whole sign-off on the ECO's configuration,
+``signoff run signoff/d2d_bridge_feco.toml -j 8 --out build/signoff/feco-5 --record``, in a work tree
+of commit bf710a2 (47 minutes). The lock item is N/A there, since that tree has no lock beside it.
+Both equivalence checks stayed EQUIVALENT (against the patched RTL, 5,900 points in 25 s; paired
+against the patched synthesis). The sign-off ended::
+
+    PASS  frozen       7 of 7 items passed, 357 s
+    PASS  slack        36 of 36 items passed, 470 s
+    PASS  equiv        6 of 6 items passed, 562 s
+    PASS  crossings    8 of 8 items passed, 624 s
+    PASS  coverage     8 of 8 items passed, 816 s
+    PASS  bench        17 of 17 items passed, 892 s
+    PASS  rtl          7 of 7 items passed, 1171 s
+    PASS  ir           2 of 2 items passed, 1684 s
+    PASS  mutants      2 of 2 items passed, 1984 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS d2d_bridge_feco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ceiling
+     - release 1.1 (signoff-9)
+     - ECO'd block (feco-5)
+   * - cells added / removed / resized / moved
+     - 60 / 10 / 10 / 20
+     - n/a
+     - 25 / 2 / 0 / 0
+   * - nets rerouted
+     - 200
+     - n/a
+     - 78
+   * - setup / hold
+     - met
+     - +22.6 / +7.9 ps
+     - +22.6 / +7.9 ps
+   * - port skew
+     - within the budgets
+     - 16.1 ps
+     - 16.1 ps
+   * - static drop VDD / VSS
+     - 3%
+     - 2.52% / 2.61%
+     - 2.52% / 2.61% (236.29 mW)
+   * - coverage, lines / branches
+     - 90%
+     - 100% / 100%
+     - 100% / 100%
+   * - mutants, all / control
+     - 26 of 30 / 14 of 20
+     - 29 of 30 / 20 of 20
+     - 29 of 30 / 20 of 20
+   * - RTL simulation of the twelve runs
+     - 40 s
+     - 31.7 s
+     - 27.3 s
+   * - placed cells
+     - n/a
+     - 96,815
+     - 96,838
+
+The frozen check's items: ports, pins, pin_order, outline, placement and clock_tree all "0 changes"
+with the except list of the two removed gates and the three new flops, and "0 frozen.except names
+that match no change". The bench of this run holds ``reset_withdraw_slow`` and
+``reset_overlap_slow`` at 100 MHz, which fail on release 1.1's RTL (run bench-13 and withdraw-2).
+
+Not run yet: ``make signoff`` on a clean checkout, which now rebuilds release 1.1 and the ECO and
+signs off both; the project's own checks on the ECO'd netlist (scan shift through the changed chain
+with ``make feco_scan_shift``, reset X, the NAK loop, the hand-off views); the sweep of run
+withdraw-2 in the ECO's patched copy (``make feco_withdraw_sweep``); and a bench case for the
+edge-aligned 150 and 165 MHz timing of review row T1.

@@ -690,3 +690,23 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Sign-off <signoff.rst>`_
+   * - feco-5
+     - bf710a2 (work tree)
+     - whole sign-off of the ECO'd block with the patched bench: SIGNOFF PASS, 28 passed; 25 cells added, 2 removed, 0 moved, 78 nets rerouted
+     - +22.6 / +27.6
+     - 0
+     - +7.9
+     - n/a
+     - 0 (router), kit deck: pass
+     - 16,157 (sign-off)
+     - `Functional ECO <eco.rst>`_
+   * - ci-11
+     - 56e6afd
+     - clean-clone CI of main with the release 1.2 work, seven steps passed in 1,229 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Sign-off <signoff.rst>`_

@@ -16,3 +16,20 @@ d2d_bridge,setup_slack_ns,0.022645
 d2d_bridge,synth_cells,74828
 d2d_bridge,timed_endpoints,104420
 d2d_bridge,wire_length_um,955259
+d2d_bridge_feco,bench_in_beats_per_kcycle,1000
+d2d_bridge_feco,bench_out_beats_per_kcycle,1000
+d2d_bridge_feco,bench_read_in_beats_per_kcycle,1000
+d2d_bridge_feco,bench_read_out_beats_per_kcycle,1000
+d2d_bridge_feco,cell_area_um2,16157.2
+d2d_bridge_feco,core_area_um2,41667
+d2d_bridge_feco,die_area_um2,42608.4
+d2d_bridge_feco,excepted_endpoints,3184
+d2d_bridge_feco,exceptions,27
+d2d_bridge_feco,hold_slack_ns,0.007879
+d2d_bridge_feco,max_delays_ns,0.6666
+d2d_bridge_feco,period_ns,0.6666
+d2d_bridge_feco,power_mw,236.289
+d2d_bridge_feco,setup_slack_ns,0.022645
+d2d_bridge_feco,synth_cells,74917
+d2d_bridge_feco,timed_endpoints,104432
+d2d_bridge_feco,wire_length_um,955553

@@ -695,3 +695,7 @@ ci-10, the same on a fresh clone of commit 50e2906 (tag v1.1), passed all seven 
     passed ci-equivalence
     passed ci-model
     7 passed, 0 failed
+
+Run ci-11, the same on a fresh clone of commit 56e6afd (main with the release 1.2 work merged: the
+models with the 100 MHz runs, the ECO patch, stage and configuration), passed all seven steps in
+1,229 s (20 min 30 s).

@@ -60,7 +60,7 @@ equal before it uses it, adds 3 flops and 22 gates, removes 2 gates, moves no ce
 touched nets, then runs the release's repair, extraction and GDS stages. Its sign-off configuration
 is `signoff/d2d_bridge_feco.toml`, with the same limits, a `[frozen]` table against release 1.1's
 final DEF and ceilings on cells added, removed, resized and moved and nets rerouted. Status: see
-"What is closed and what is open".
+"What is closed and what is open"; the figures above the release 1.2 section are release 1.1's.
 
 ## Targets and results
 
@@ -129,7 +129,15 @@ Open:
   rests on the model.
 - Release 1.1's 16-cycle wait before a flush request holds for fabric clocks of about 300 MHz and
   above: a withdrawn request hangs the fabric side at 125 and 100 MHz in simulation (withdraw-1,
-  withdraw-2) and at 150 MHz in the model (model-2). Release 1.2, above, is the change; @@FECO@@
+  withdraw-2) and at 150 MHz in the model (model-2). Release 1.2, above, is the change;
+  it is not released yet (see the next item).
+- Release 1.2: the ECO's whole sign-off, run in a work tree, ends SIGNOFF PASS with 28 checks
+  (run feco-5: 25 cells added, 2 removed, none moved, 78 nets rerouted, the frozen ports, pins,
+  outline, placement and clock tree kept, setup +22.6 ps and hold +7.9 ps as in release 1.1), and
+  the ECO'd netlist is proved equal to the patched RTL and to its own synthesis. Still to run:
+  `make signoff` on a clean checkout for both configurations, the release bars on the ECO, the
+  project's own checks on the ECO'd netlist, the flush sweep in the patched copy, and a bench case
+  for the edge-aligned 150 and 165 MHz timing of review row T1.
 - Mutant 10 (bit 6 of the R reserved share) survives, because the register refuses every value that
   would set that bit. The bench writes such a value and checks the refusal, which the mutant does not
   change.
@@ -161,7 +169,8 @@ the bench's runs from random start states, the reference model's tests and the t
 with an empty HOME and an empty environment on a fresh clone, run ci-8) passed all seven steps in
 1,589 s on commit 5bd6b84. Run ci-9 of commit 4dce593 passed all seven steps in 1,814 s, over the 30 minutes that CI aims at,
 so the model step now runs beside the others. Run ci-10 of the release commit 50e2906 (tag v1.1)
-passed all seven steps in 1,366 s.
+passed all seven steps in 1,366 s, and run ci-11 of commit 56e6afd, with the release 1.2 work, in
+1,229 s.
 
 | command | what it does |
 |---|---|
