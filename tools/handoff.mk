@@ -5,6 +5,8 @@
 
 IN_DB ?= $(BUILD)/eco/d2d_bridge.odb
 HANDOFF_DIR ?= $(BUILD)/handoff
+# The final stage whose DEF, SPEF and GDS the views come from
+HANDOFF_FINAL_DIR ?= $(FINAL_DIR)
 SDC_HANDOFF ?= constraints/d2d_bridge.handoff.sdc
 SDC_HANDOFF_SHIFT ?= constraints/d2d_bridge.handoff_shift.sdc
 HANDOFF_ENV = $(LAYOUT_ENV) IN_DB=$(IN_DB) VIEW_DIR=$(HANDOFF_DIR)
@@ -12,9 +14,9 @@ HANDOFF_INPUTS := $(call content,$(IN_DB) flow/handoff.tcl flow/settings.tcl $(S
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(HANDOFF_DIR)/d2d_bridge_ff.lib \
-	  $(HANDOFF_DIR)/d2d_bridge_shift_ss.lib $(HANDOFF_DIR)/d2d_bridge_shift_ff.lib $(FINAL_DIR)/d2d_bridge.gds \
+	  $(HANDOFF_DIR)/d2d_bridge_shift_ss.lib $(HANDOFF_DIR)/d2d_bridge_shift_ff.lib $(HANDOFF_FINAL_DIR)/d2d_bridge.gds \
 	  $(HANDOFF_DIR)/d2d_bridge_func.sdc $(HANDOFF_DIR)/d2d_bridge_shift.sdc
-	cp $(FINAL_DIR)/d2d_bridge.gds $(HANDOFF_DIR)/d2d_bridge.gds
+	cp $(HANDOFF_FINAL_DIR)/d2d_bridge.gds $(HANDOFF_DIR)/d2d_bridge.gds
 	ls -l $(HANDOFF_DIR)
 
 $(HANDOFF_DIR)/d2d_bridge_ss.lib: $(call content,$(HANDOFF_DIR)/d2d_bridge.spef) $(HANDOFF_INPUTS)

@@ -6,6 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 NETLIST ?= $(BUILD)/place/d2d_bridge.v
 SCAN_CHAINS ?= $(BUILD)/stitch/scan_chains.tsv
 SIM_DIR ?= $(BUILD)/sim
+# The design description whose RTL and bench the runs read, and the package that the netlist runs
+# compile first (the ECO's checks name its patched copy)
+SIM_DESIGN_JSON ?= design.json
+SIM_PKG ?= rtl/d2d_pkg.sv
 SIM_THREADS ?= 4
 SHIFT_EDGES ?= 4096
 
@@ -16,8 +20,8 @@ SIM_TOOL := poppy sim --threads $(SIM_THREADS) --seed 1 --timescale 1ns/1ps -nos
 SIM_MEASURE := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 # Files of the design and the bench, as the sign-off reads them
-SIM_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIM_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SIM_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN_JSON)"))["files"]))')
+SIM_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN_JSON)"))["bench"]["files"]))')
 SIM_MACROS := tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv
 
 # Cell models: the kit has RVT models only. The LVT and SLVT cells have the same functions, so
@@ -65,7 +69,7 @@ nak_netlist: $(CELL_MODELS_COPIED)
 	rm -f $(SIM_DIR)/nak_netlist/*.log $(SIM_DIR)/nak_netlist/status.txt
 	for seed in $(NAK_SEEDS); do \
 	  $(SIM_MEASURE) -o $(SIM_DIR)/nak_netlist/resources_$$seed.txt \
-	    $(SIM_TOOL) --top d2d_bridge_tb rtl/d2d_pkg.sv $(NETLIST_FILES) $(SIM_BENCH_FILES) \
+	    $(SIM_TOOL) --top d2d_bridge_tb $(SIM_PKG) $(NETLIST_FILES) $(SIM_BENCH_FILES) \
 	    +test=link_errors +seed=$$seed > $(SIM_DIR)/nak_netlist/link_errors_$$seed.log 2>&1; \
 	  echo "seed $$seed exit $$?" >> $(SIM_DIR)/nak_netlist/status.txt; \
 	  cat $(SIM_DIR)/nak_netlist/resources_$$seed.txt; \
@@ -78,7 +82,7 @@ nak_netlist: $(CELL_MODELS_COPIED)
 BENCH_STARTS ?= 1 2
 BENCH_JOBS ?= 4
 BENCH_DIR := $(SIM_DIR)/bench_random
-BENCH_ENTRIES := $(shell seq 1 $$($(PYTHON) scripts/bench_entries.py design.json --count))
+BENCH_ENTRIES := $(shell seq 1 $$($(PYTHON) scripts/bench_entries.py $(SIM_DESIGN_JSON) --count))
 BENCH_LOGS := $(foreach entry,$(BENCH_ENTRIES),$(foreach start,$(BENCH_STARTS),$(BENCH_DIR)/entry$(entry)_start$(start).log))
 BENCH_SIM := poppy sim --threads 1 --seed 1 --timescale 1ns/1ps --top d2d_bridge_tb \
   -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/cells/ao22x1.sv $(SIM_MACROS) $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES)
@@ -95,5 +99,5 @@ bench_random:
 $(BENCH_DIR)/entry%.log:
 	entry=$(word 1,$(subst _start, ,$*)); start=$(word 2,$(subst _start, ,$*)); \
 	$(SIM_MEASURE) $(BENCH_SIM) --two-state=random:$$((1000 * start + entry)) --two-state-module d2d_bridge \
-	  $$($(PYTHON) scripts/bench_entries.py design.json --entry $$entry) > $@ 2>&1; \
+	  $$($(PYTHON) scripts/bench_entries.py $(SIM_DESIGN_JSON) --entry $$entry) > $@ 2>&1; \
 	echo "exit status $$?" >> $@; tail -2 $@
