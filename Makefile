@@ -146,9 +146,9 @@ $(BUILD)/d2d_bridge_routed.png: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow
 # Hand-off parasitics by OpenROAD's extraction, the one that the sign-off runs: the router's own read
 # 9% more capacitance over the block (15% at the median net) on route-9, and hand-off timing then
 # missed the sign-off's shift setup by 11.9 ps
-$(HANDOFF_DIR)/d2d_bridge.spef: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/extract.tcl flow/settings.tcl)
+$(HANDOFF_DIR)/d2d_bridge.spef: $(call content,$(HANDOFF_FINAL_DIR)/d2d_bridge.spef flow/extract.tcl flow/settings.tcl)
 	mkdir -p $(HANDOFF_DIR)/extract
-	env DEF=$(FINAL_DIR)/d2d_bridge.def SPEF_OUT=$@ \
+	env DEF=$(HANDOFF_FINAL_DIR)/d2d_bridge.def SPEF_OUT=$@ \
 	  openroad -threads $(THREADS) -no_splash -no_init -exit flow/extract.tcl > $(HANDOFF_DIR)/extract/extract.log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/extract/extract.log; exit 1)
 	grep '^extract:' $(HANDOFF_DIR)/extract/extract.log
@@ -224,7 +224,8 @@ ci-model:
 	$(PYTHON) -m pytest -q model/tests
 	$(MAKE) --no-print-directory model
 
-# Sign-off: a clean rebuild from the committed files, the whole sign-off, then the project's own checks
+# Sign-off: a clean rebuild from the committed files of release 1.1 and of its ECO, the whole sign-off of
+# both (the ECO's with the release bars), then the project's own checks on both
 SIGNOFF_DIR := build/signoff/d2d_bridge
 
 .PHONY: signoff signoff-run project-checks check_macro_power
@@ -236,6 +237,7 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory feco_signoff_run || status=1; \
 	  $(MAKE) --no-print-directory project-checks || status=1; \
+	  $(MAKE) --no-print-directory feco_project_checks || status=1; \
 	  exit $$status
 
 signoff-run:

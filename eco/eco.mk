@@ -70,9 +70,12 @@ $(FECO_FINAL_DIR)/d2d_bridge.gds: $(call content,$(FECO_FINAL_DIR)/d2d_bridge.sp
 $(FECO)/d2d_bridge_routed.png: $(call content,$(FECO_FINAL_DIR)/d2d_bridge.spef flow/picture.tcl)
 	$(call run_picture,$(FECO_FINAL_DIR)/d2d_bridge.def,$@)
 
-$(FECO_FINAL_DIR)/timing.rpt: $(call content,$(FECO_FINAL_DIR)/d2d_bridge.spef flow/timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+$(FECO_FINAL_DIR)/timing.rpt: $(call content,$(FECO_FINAL_DIR)/d2d_bridge.spef flow/timing.tcl flow/check_routed.tcl \
+    $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/timing.tcl,$(FECO_FINAL_DIR)/timing,$(FECO_LAYOUT_ENV) IN_DB=$(FECO_SHIFT_DIR)/d2d_bridge.odb \
 	  SPEF=$(FECO_FINAL_DIR)/d2d_bridge.spef)
+	$(call run_layout,flow/check_routed.tcl,$(FECO_FINAL_DIR)/checks,$(FECO_LAYOUT_ENV) IN_DB=$(FECO_SHIFT_DIR)/d2d_bridge.odb \
+	  DRC_REPORT=$(FECO_SHIFT_DIR)/drc.rpt SPEF=$(FECO_FINAL_DIR)/d2d_bridge.spef)
 	cp $(FECO_FINAL_DIR)/timing/timing.rpt $@
 
 # Delay of the three flush handshake bits into the link side's synchronizer, at SS
@@ -87,9 +90,56 @@ $(FECO)/flush_skew/flush_skew.rpt: $(call content,$(FECO_FINAL_DIR)/d2d_bridge.s
 feco_clean:
 	rm -rf $(FECO)
 
-# The whole sign-off of the ECO'd block, by its own configuration
+# The whole sign-off of the ECO'd block, by its own configuration, with the release bars
+FECO_SIGNOFF_DIR := build/signoff/d2d_bridge_feco
 feco_signoff_run:
-	signoff run signoff/d2d_bridge_feco.toml -j 8 --out build/signoff/d2d_bridge_feco --record
+	signoff run signoff/d2d_bridge_feco.toml -j 8 --release --out $(FECO_SIGNOFF_DIR) --record
+
+# The project's own checks on the ECO'd block, as project-checks runs them on the release: the
+# bench from random start states and the reset run on the patched RTL and bench, the routed and
+# layout figures, scan shift and the NAK loop on the ECO'd netlist, both equivalence checks, the
+# hand-off views, and the drop and register-file power with the ECO's sign-off workload.
+# Every check runs, and the last lines list the failed ones.
+FECO_SIM = SIM_DESIGN_JSON=$(FECO_SOURCE)/design.json SIM_PKG=$(FECO_SOURCE)/rtl/d2d_pkg.sv SIM_DIR=$(FECO)/sim
+FECO_PROJECT_CHECKS := feco_bench_random feco_check_routed feco_check_layout feco_scan_shift feco_reset_sim \
+  feco_nak_netlist feco_equivalence feco_paired_equivalence feco_check_handoff feco_check_macro_power feco_check_ir
+
+.PHONY: feco_project_checks $(FECO_PROJECT_CHECKS)
+feco_project_checks: feco_final
+	@status=0; for check in $(FECO_PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "project check failed: $$check"; status=1; }; \
+	done; exit $$status
+
+feco_bench_random: $(FECO_SOURCE)/sources.sha256
+	$(MAKE) --no-print-directory bench_random $(FECO_SIM)
+
+feco_reset_sim: $(FECO_SOURCE)/sources.sha256
+	$(MAKE) --no-print-directory reset_sim $(FECO_SIM)
+
+feco_nak_netlist: $(FECO_FINAL_DIR)/d2d_bridge.v
+	$(MAKE) --no-print-directory nak_netlist $(FECO_SIM) NETLIST=$(FECO_FINAL_DIR)/d2d_bridge.v
+
+feco_check_routed: $(FECO_FINAL_DIR)/timing.rpt
+	$(PYTHON) scripts/check_timing.py --stage routed $(FECO_FINAL_DIR)/timing.rpt signoff/pending
+	$(PYTHON) scripts/check_routed.py $(FECO_FINAL_DIR)/checks/routed_checks.tsv $(FECO_FINAL_DIR)/checks/stage.log \
+	  signoff/pending
+
+feco_check_layout: $(FECO_FINAL_DIR)/d2d_bridge.spef
+	$(MAKE) --no-print-directory check_layout IN_DB=$(FECO_SHIFT_DIR)/d2d_bridge.odb \
+	  SPEF_SS=$(FECO_FINAL_DIR)/d2d_bridge.spef SPEF_FF=$(FECO_FINAL_DIR)/d2d_bridge.spef \
+	  LAYOUT_REPORT_DIR=$(FECO)/layout_report "LAYOUT_ENV=$(FECO_LAYOUT_ENV)"
+
+feco_check_handoff: $(FECO_FINAL_DIR)/d2d_bridge.gds
+	$(MAKE) --no-print-directory handoff check_handoff HANDOFF_DIR=$(FECO)/handoff HANDOFF_FINAL_DIR=$(FECO_FINAL_DIR) \
+	  IN_DB=$(FECO_SHIFT_DIR)/d2d_bridge.odb SIGNOFF_DIR=$(FECO_SIGNOFF_DIR) "LAYOUT_ENV=$(FECO_LAYOUT_ENV)"
+
+feco_check_macro_power:
+	$(PYTHON) scripts/check_macro_power.py $(FECO_SIGNOFF_DIR)/power/instances.tsv
+
+# The ECO's configuration includes the same limits and names the same bumps as the release's
+feco_check_ir:
+	$(MAKE) --no-print-directory check_ir IR_DB=$(FECO_SHIFT_DIR)/d2d_bridge.odb \
+	  IR_POWER=$(FECO_SIGNOFF_DIR)/power/instances.tsv IR_CHECK_DIR=$(FECO)/ir_check
 
 # Scan shift through every chain of the ECO'd netlist, with the chain order that the ECO stage wrote
 .PHONY: feco_scan_shift

@@ -17,7 +17,7 @@ HOLD_TOLERANCE := 2
 check_handoff: check_abstract check_handoff_ports check_handoff_timing
 
 check_abstract: $(HANDOFF_VIEWS)
-	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/d2d_bridge.lef --def $(FINAL_DIR)/d2d_bridge.def \
+	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/d2d_bridge.lef --def $(HANDOFF_FINAL_DIR)/d2d_bridge.def \
 	  --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
 	  --cell-lef $(addprefix $(KIT_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	    asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
