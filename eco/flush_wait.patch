@@ -151,10 +151,10 @@ index 0000000..eef0686
 +
 +endmodule
 diff --git a/tb/d2d_bridge_tb.sv b/tb/d2d_bridge_tb.sv
-index 7fec7ca..19e5267 100644
+index 7fec7ca..c79bfef 100644
 --- a/tb/d2d_bridge_tb.sv
 +++ b/tb/d2d_bridge_tb.sv
-@@ -23,6 +23,9 @@ module d2d_bridge_tb;
+@@ -23,10 +23,22 @@ module d2d_bridge_tb;
    localparam int FAB_RESET_MIN = 4;
    localparam int APB_RESET_MIN = 4;
  
@@ -164,7 +164,44 @@ index 7fec7ca..19e5267 100644
    // Clocks and resets
    real link_period = 0.6666;
    real fab_period = 0.8333;
-@@ -2001,24 +2004,30 @@ module d2d_bridge_tb;
+   real apb_period = 5.0;
++  // A run that aligns the clocks sets fab_realign: after its next falling edge the fabric clock
++  // rises again fab_align_ns after a rising link edge, and from there each edge is timed from that
++  // edge (fab_anchor), so that edges do not drift by the rounding of each half period. A fabric
++  // period of p/q link periods then puts every q-th rising edge on a rising link edge.
++  bit fab_realign = 0;
++  bit fab_locked = 0;
++  real fab_align_ns = 0.0;
++  real fab_anchor = 0.0;
++  longint fab_half_cycles = 0;
+   logic clk_link = 0;
+   logic clk_fab = 0;
+   logic pclk = 0;
+@@ -625,8 +637,22 @@ module d2d_bridge_tb;
+       begin
+         #(fab_phase);
+         forever begin
+-          #(fab_period / 2.0);
++          if (fab_locked) begin
++            fab_half_cycles++;
++            #(fab_anchor + fab_half_cycles * fab_period / 2.0 - $realtime);
++          end else
++            #(fab_period / 2.0);
+           clk_fab = ~clk_fab;
++          if (fab_realign && !clk_fab) begin
++            fab_realign = 0;
++            #(fab_period / 2.0);
++            @(posedge clk_link);
++            #(fab_align_ns);
++            clk_fab = 1;
++            fab_anchor = $realtime;
++            fab_half_cycles = 0;
++            fab_locked = 1;
++          end
+         end
+       end
+       begin
+@@ -2001,24 +2027,30 @@ module d2d_bridge_tb;
      end
    endtask
  
@@ -201,7 +238,7 @@ index 7fec7ca..19e5267 100644
        fab_reset(FAB_RESET_MIN, 1);
        #(offset);
        link_reset_async();
-@@ -2030,30 +2039,37 @@ module d2d_bridge_tb;
+@@ -2030,30 +2062,44 @@ module d2d_bridge_tb;
    endtask
  
    // A second rst_link_n at each link cycle of the flush that follows the first, on an idle bridge
@@ -242,6 +279,13 @@ index 7fec7ca..19e5267 100644
 +      last = WITHDRAW_LIMIT;
      fab_period_before = fab_period;
      fab_period = slow_period;
++    // +fab_align_ns= puts a rising fabric edge that long after a rising link edge, and with a
++    // fabric period of p/q link periods every q-th one after it
++    if ($value$plusargs("fab_align_ns=%f", fab_align_ns)) begin
++      fab_realign = 1;
++      bench_note($sformatf("reset_withdraw_slow: rising clk_fab edges %0.3f ns after rising clk_link edges",
++                           fab_align_ns));
++    end
      fab_cycles(10);
 -    bench_note($sformatf("reset_withdraw_slow: clk_fab period %0.3f ns, link cycles %0d to %0d", slow_period, first,
 -                         last));
@@ -250,7 +294,7 @@ index 7fec7ca..19e5267 100644
      for (int k = first; k <= last; k++) begin
        string what;
        what = $sformatf("second rst_link_n %0d link cycles after the first at %0.3f ns", k, slow_period);
-@@ -2062,7 +2078,8 @@ module d2d_bridge_tb;
+@@ -2062,7 +2108,8 @@ module d2d_bridge_tb;
  
        // A second reset once INIT has started is outside the flush, so the sweep ends there
        if (u_monitor.state != 0) begin
@@ -260,16 +304,17 @@ index 7fec7ca..19e5267 100644
          wait_link_up(8000, what);
          quiesce(2000, what);
          break;
-@@ -2071,6 +2088,8 @@ module d2d_bridge_tb;
+@@ -2071,6 +2118,9 @@ module d2d_bridge_tb;
        wait_link_up(8000, what);
        quiesce(2000, what);
      end
 +    if (!ended && last == WITHDRAW_LIMIT)
 +      bench_fail($sformatf("reset_withdraw_slow: the flush did not end within %0d link cycles", WITHDRAW_LIMIT));
++    fab_locked = 0;
      fab_period = fab_period_before;
      fab_cycles(10);
    endtask
-@@ -2425,10 +2444,12 @@ module d2d_bridge_tb;
+@@ -2425,10 +2475,12 @@ module d2d_bridge_tb;
      watchdog_ns = 0.0;
      foreach (test_list[i])
        case (test_list[i])

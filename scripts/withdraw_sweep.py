@@ -21,6 +21,16 @@ LINK_PERIOD_NS = "0.6666"
 CELL_MODELS = ["tb/cells/ao22x1.sv", "tb/cells/icgx1.sv", "tb/macros/fakeregfile_128x64.sv",
                "tb/macros/fakeregfile_64x64.sv"]
 RUN_TIMEOUT_S = 900
+# Edge-aligned runs of reset_withdraw_slow. In simulation the link clock's half period is 0.333 ns
+# (0.666 ns a period). The bench aligns a rising fabric edge with a rising link edge and times the
+# later edges from it, so a fabric period of p/q link periods puts every q-th rising fabric edge on
+# a rising link edge for the whole run: 10 (6.66 ns, 150.2 MHz), 9.75 (6.4935 ns, 154.0 MHz), 9.5
+# (6.327 ns, 158.1 MHz), 28/3 (6.216 ns, 160.9 MHz), 9.25 (6.1605 ns, 162.3 MHz) and 9 (5.994 ns,
+# 166.8 MHz). PHASE 0 puts those edges on the link edge, 0.001 one picosecond after it and 0.665
+# one picosecond before the next.
+ALIGNED_PERIODS_NS = ["6.66", "6.4935", "6.327", "6.216", "6.1605", "5.994"]
+ALIGNED_PHASES_NS = ["0", "0.001", "0.665"]
+ALIGNED = [f"{period}:{phase}" for period in ALIGNED_PERIODS_NS for phase in ALIGNED_PHASES_NS]
 
 
 def export_rtl(revision, folder):
@@ -44,10 +54,14 @@ def build(design, rtl_dir, out, jobs):
     return os.path.join(out, "obj", "bench")
 
 
-def run(binary, log_dir, test, period, seed):
-    log = os.path.join(log_dir, f"{test}_{period}ns_seed{seed}.log")
+def run(binary, log_dir, test, period, seed, phase=None):
+    """One run. A phase puts each rising fabric edge that long after a rising link edge."""
+    aligned = "" if phase is None else f"_phase{phase}"
+    log = os.path.join(log_dir, f"{test}_{period}ns{aligned}_seed{seed}.log")
     command = [binary, f"+verilator+seed+{seed}", f"+test={test}", f"+seed={seed}", f"+slow_fab_ns={period}",
                "+withdraw_first=0", "+verilator+rand+reset+2", f"+period_ns={LINK_PERIOD_NS}"]
+    if phase is not None:
+        command += [f"+fab_align_ns={phase}"]
     try:
         with open(log, "w") as stream:
             status = subprocess.call(command, stdout=stream, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT_S)
@@ -65,6 +79,16 @@ def run(binary, log_dir, test, period, seed):
     return test, period, seed, "error", f"exit status {status} without a bench verdict"
 
 
+def aligned_runs(text):
+    """Fabric period and first-edge pairs, 'PERIOD:PHASE,...', for runs with the clocks' edges aligned."""
+    pairs = []
+    for item in filter(None, text.split(",")):
+        period, phase = item.split(":")
+        float(period), float(phase)
+        pairs.append((period, phase))
+    return pairs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", default=".", help="folder with the bench, design.json and rtl/ (the ECO's patched copy)")
@@ -72,40 +96,60 @@ def main():
     parser.add_argument("--out", default="build/withdraw_sweep", help="build and log folder")
     parser.add_argument("--jobs", type=int, default=4, help="build threads and runs at a time")
     parser.add_argument("--seeds", type=int, default=6, help="seeds 1 to N")
+    parser.add_argument("--aligned-seeds", type=int, default=2, help="seeds 1 to N of the edge-aligned runs")
     parser.add_argument("--periods", default=",".join(PERIODS_NS), help="fabric clock periods in ns")
+    parser.add_argument("--aligned", default=",".join(ALIGNED),
+                        help="PERIOD:PHASE pairs in ns for reset_withdraw_slow with each rising fabric edge PHASE "
+                             "after a rising link edge (empty for none)")
     args = parser.parse_args()
 
     name = args.rtl if args.rtl else "source"
     out = os.path.abspath(os.path.join(args.out, re.sub(r"[^\w.-]", "_", name)))
     os.makedirs(os.path.join(out, "logs"), exist_ok=True)
     rtl_dir = export_rtl(args.rtl, out) if args.rtl else "rtl"
-    os.chdir(args.source)
-    with open("design.json") as stream:
+    with open(os.path.join(args.source, "design.json")) as stream:
         design = json.load(stream)
+    # The ECO's copy names its files from the project's root; the build runs inside the copy
+    prefix = os.path.normpath(args.source) + os.sep
+    for key, listing in (("files", design["files"]), ("bench", design["bench"]["files"])):
+        moved = [name[len(prefix):] if name.startswith(prefix) else name for name in listing]
+        if key == "files":
+            design["files"] = moved
+        else:
+            design["bench"]["files"] = moved
+    os.chdir(args.source)
+    missing = [name for name in design["files"] + design["bench"]["files"] if not os.path.exists(name)]
+    if missing:
+        raise SystemExit(f"withdraw_sweep: files of the design description are missing: {missing[:3]}")
     binary = build(design, rtl_dir, out, args.jobs)
 
-    periods = args.periods.split(",")
-    jobs = [(test, period, seed) for period in periods for test in TESTS for seed in range(1, args.seeds + 1)]
+    periods = [period for period in args.periods.split(",") if period]
+    aligned = aligned_runs(args.aligned)
+    jobs = [(test, period, seed, None) for period in periods for test in TESTS for seed in range(1, args.seeds + 1)]
+    jobs += [("reset_withdraw_slow", period, seed, phase) for period, phase in aligned
+             for seed in range(1, args.aligned_seeds + 1)]
     with ThreadPoolExecutor(args.jobs) as pool:
-        results = list(pool.map(lambda job: run(binary, os.path.join(out, "logs"), *job), jobs))
+        results = list(pool.map(lambda job: (job[3],) + run(binary, os.path.join(out, "logs"), *job), jobs))
 
     # Summary by fabric clock and test
-    report = [f"RTL {name}, seeds 1 to {args.seeds}, +withdraw_first=0"]
-    for period in periods:
-        for test in TESTS:
-            rows = [r for r in results if r[0] == test and r[1] == period]
-            passed = sum(1 for r in rows if r[3] == "pass")
-            report.append(f"{float(period):7.3f} ns  {test:20s}  {passed} of {len(rows)} pass")
-            for _, _, seed, verdict, text in rows:
-                report.append(f"    seed {seed}: {verdict}  {text}")
+    report = [f"RTL {name}, seeds 1 to {args.seeds} (edge-aligned runs 1 to {args.aligned_seeds}), +withdraw_first=0"]
+    groups = [(test, period, None) for period in periods for test in TESTS]
+    groups += [("reset_withdraw_slow", period, phase) for period, phase in aligned]
+    for test, period, phase in groups:
+        rows = [r[1:] for r in results if r[1] == test and r[2] == period and r[0] == phase]
+        passed = sum(1 for r in rows if r[3] == "pass")
+        where = "" if phase is None else f", rising fabric edges {phase} ns after link edges"
+        report.append(f"{float(period):7.3f} ns  {test:20s}  {passed} of {len(rows)} pass{where}")
+        for _, _, seed, verdict, text in rows:
+            report.append(f"    seed {seed}: {verdict}  {text}")
     text = "\n".join(report)
     print(text)
     with open(os.path.join(out, "summary.txt"), "w") as stream:
         stream.write(text + "\n")
 
-    if any(r[3] == "error" for r in results):
+    if any(r[4] == "error" for r in results):
         return 2
-    return 0 if all(r[3] == "pass" for r in results) else 1
+    return 0 if all(r[4] == "pass" for r in results) else 1
 
 
 if __name__ == "__main__":
