@@ -171,7 +171,10 @@ and are not claimed here.
      - The change covers it, since it does not depend on the fabric period.
        The stated range of the fault is corrected in the specification.
      - flush_echo model runs; reset_withdraw_slow at 100 MHz; the
-       edge-aligned case at 150 and 165 MHz is open
+       edge-aligned reset_withdraw_slow runs at 150 to 167 MHz of the
+       withdraw sweep, which pass on the released RTL too, since a
+       zero-delay simulation resolves every synchronizer bit alike, so the
+       hang itself rests on the model
    * - T2
      - The change needs the three bits of the link side's fabric synchronizer
        to arrive within about one link period of each other. With 3 ns of

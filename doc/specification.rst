@@ -873,7 +873,10 @@ changes at most one bit per source edge.
      - a second ``rst_link_n`` at each link cycle after the first at a
        100 MHz fabric clock, from cycle 15, the last that withdraws nothing,
        to the first INIT, so that it withdraws requests that the fabric side
-       has taken and acknowledges late (run with reset_link)
+       has taken and acknowledges late (run with reset_link). The withdraw
+       sweep (``make feco_withdraw_sweep``) runs it from cycle 0 at 100, 125,
+       150 and 300 MHz, and at six fabric periods of 150 to 167 MHz with the
+       rising edges of both clocks aligned
    * - reset_fab_ack
      - ``rst_fab_n`` held low across ``rst_link_n`` until the link side
        requests, then released at a fabric edge and asserted again at its

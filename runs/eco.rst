@@ -430,3 +430,53 @@ signs off both; the project's own checks on the ECO'd netlist (scan shift throug
 with ``make feco_scan_shift``, reset X, the NAK loop, the hand-off views); the sweep of run
 withdraw-2 in the ECO's patched copy (``make feco_withdraw_sweep``); and a bench case for the
 edge-aligned 150 and 165 MHz timing of review row T1.
+
+
+Project checks on the ECO'd block, run feco-checks-1
+----------------------------------------------------
+
+``make feco_project_checks`` runs the project's own checks on the ECO'd block as ``project-checks``
+runs them on the release: the bench from random start states and the reset run on the patched RTL
+and bench, the flow's routed timing and checks, the layout figures at SS and FF, scan shift with the
+ECO's chain order, the NAK loop on the ECO'd netlist, both equivalence checks, the hand-off views
+written from the ECO'd database and checked against it, and the drop and register-file power with
+the workload of the ECO's sign-off. ``make signoff`` runs it after the ECO's sign-off. Each of
+these checks was seen to fail on a bad input when it was written for the release; here they read
+the ECO's files in place of the release's. The simulation and hand-off makefiles now take the
+design description, the package and the final stage as variables for that.
+
+Run feco-checks-1 is ``make feco_project_checks FECO_SIGNOFF_DIR=build/signoff/feco-5`` on commit
+34c0619, on the build of feco-5 (7 min 4 s, exit 0):
+
+.. code-block:: text
+
+   check_bench_random: PASS, 24 runs of 24, 0 faults
+   check_timing: 8 groups and checks, no unlisted negative slack
+   check_routed: 8 items, 0 unlisted faults
+   PASS ss clk_link insertion: 232.2 to 323.9 ps over 9301 sinks ..., limit 380 ps
+   PASS ss clk_link skew beyond offsets: 36.4 ps early to late ..., limit 60 ps
+   PASS ss hold-buffer area: 9869 buffers ..., 647.8 um2 = 4.01% of 16157.2 um2 standard cells, limit under 7%
+   PASS ss SLVT share: 7041 of 96838 cells = 7.27% (LVT 13.3%, RVT 79.4%), limit 35%
+   PASS layout checks, 0 failed
+   SCAN SHIFT PASS: 16 chains, 24525 flops, lengths 223 to 1670 as in the chain file, 4096 shift edges
+   RESET X PASS: 5 resets, 194121 output checks, 0 unknown
+   NAK LOOP PASS: worst 9 link cycles (limit 10) over 152 NAK loops in 5 runs
+   Verdict: EQUIVALENT (exit 0) ... with registers free ... assuming inputs held at constants: scan_en=0
+   check_abstract: PASS
+   check_handoff_ports: func ss PASS, tolerance 12.0 ps, 12 of 12 figures   (and func ff, shift ss, shift ff)
+   check_handoff_timing: PASS, 6 of 6 figures
+   PASS register-file power, 0 failed
+   PASS static drop VDD: 2.83% (19.8 mV) at 236.0 mW, limit 3%
+   PASS static drop VSS: 2.83% (19.8 mV) at 236.0 mW, limit 3%
+
+The paired equivalence check's verdict (EQUIVALENT, register by register) was already built by
+``make feco`` and was not run again. The layout figures equal release 1.1's (route-14): the offsets
++58.8/+29.1 and +34.2/+19.1 ps, insertion and skew at FF 130.5 to 179.9 ps and 27.0 ps. The three
+new flops add 3 sinks to ``clk_link`` (9,301), and scan chain 2 holds them.
+
+The ECO'd abstract (``build/feco/handoff/d2d_bridge.lef``) equals release 1.1's outside its
+obstructions: the size, the 2,683 pins, their shapes and their order are the same, line for line.
+The obstructions differ where cells were added and nets rerouted: on M2, M3 and M5 to M7, 5 to 30
+rectangles of 736 to 3,414 a layer come and go, and on the threshold-voltage layers 2 to 9 of 5,108
+to 13,004.
+
