@@ -102,7 +102,8 @@ feco_signoff_run:
 # Every check runs, and the last lines list the failed ones.
 FECO_SIM = SIM_DESIGN_JSON=$(FECO_SOURCE)/design.json SIM_PKG=$(FECO_SOURCE)/rtl/d2d_pkg.sv SIM_DIR=$(FECO)/sim
 FECO_PROJECT_CHECKS := feco_bench_random feco_check_routed feco_check_layout feco_scan_shift feco_reset_sim \
-  feco_nak_netlist feco_equivalence feco_paired_equivalence feco_check_handoff feco_check_macro_power feco_check_ir
+  feco_nak_netlist feco_equivalence feco_paired_equivalence feco_check_handoff feco_compare_views \
+  feco_check_macro_power feco_check_ir
 
 .PHONY: feco_project_checks $(FECO_PROJECT_CHECKS)
 feco_project_checks: feco_final
@@ -132,6 +133,15 @@ feco_check_layout: $(FECO_FINAL_DIR)/d2d_bridge.spef
 feco_check_handoff: $(FECO_FINAL_DIR)/d2d_bridge.gds
 	$(MAKE) --no-print-directory handoff check_handoff HANDOFF_DIR=$(FECO)/handoff HANDOFF_FINAL_DIR=$(FECO_FINAL_DIR) \
 	  IN_DB=$(FECO_SHIFT_DIR)/d2d_bridge.odb SIGNOFF_DIR=$(FECO_SIGNOFF_DIR) "LAYOUT_ENV=$(FECO_LAYOUT_ENV)"
+
+# The ECO's timing models against the release's, pin by pin: the same pins and arcs, and the
+# largest change of each table kind (after both hand-offs are built)
+feco_compare_views:
+	@status=0; for view in ss ff shift_ss shift_ff; do \
+	  echo "d2d_bridge_$$view.lib:"; \
+	  $(PYTHON) scripts/compare_views.py $(HANDOFF_DIR)/d2d_bridge_$$view.lib $(FECO)/handoff/d2d_bridge_$$view.lib \
+	    || status=1; \
+	done; exit $$status
 
 feco_check_macro_power:
 	$(PYTHON) scripts/check_macro_power.py $(FECO_SIGNOFF_DIR)/power/instances.tsv
