@@ -225,7 +225,8 @@ ci-model:
 	$(MAKE) --no-print-directory model
 
 # Sign-off: a clean rebuild from the committed files of release 1.1 and of its ECO, the whole sign-off of
-# both (the ECO's with the release bars), then the project's own checks on both
+# both with --record, then the project's own checks on both. The release bars run after it, on its
+# build: make feco_release_run
 SIGNOFF_DIR := build/signoff/d2d_bridge
 
 .PHONY: signoff signoff-run project-checks check_macro_power
