@@ -579,6 +579,36 @@ added flops (run feco-5). The three new flops hang on existing ``clk_link``
 leaf nets, so ``clk_link`` has three more sinks, and they sit in scan chain 2,
 a ``clk_link`` chain, which grows from 1,546 to 1,549 flops. The tester's
 pattern for that chain must take the new length and order from the ECO's
-chain list (``build/feco/patch/scan_chains.tsv``). The timing and hand-off
-views of release 1.1 stay valid at the boundary, since no port path changed;
-the ECO's own sign-off gives the same worst slacks as release 1.1.
+chain list (``build/feco/patch/scan_chains.tsv``).
+
+The chip takes release 1.2's hand-off views (``make feco_check_handoff``
+writes them to ``build/feco/handoff``). The abstract LEF is release 1.1's
+outside its obstructions: the size, the 2,683 pins, their shapes and order are
+the same, line for line, and only obstruction rectangles move where cells were
+added and nets rerouted (5 to 30 of some 700 to 3,400 a routing layer). The
+timing models have the same pins and arcs, and their clock-to-output arcs and
+clock tree arcs move by 0.2 ps at most, but the ECO changed the input paths of
+three receive ports (``make feco_compare_views``, at SS, func and shift
+alike):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - setup requirement
+     - hold requirement
+   * - ``rx_data[2]``
+     - up to 12.8 ps more (5.1 ps at FF)
+     - up to 12.8 ps less
+   * - ``rx_data[21]``
+     - up to 3.8 ps less
+     - up to 3.8 ps more (1.6 ps at FF)
+   * - ``rx_data[24]``
+     - up to 2.4 ps more
+     - up to 2.4 ps less
+
+The block's own sign-off holds every port to its budget with these paths (run
+feco-5), so the PHY interface's budgets still hold. A chip timed with release
+1.1's views would read ``rx_data[2]``'s setup 12.8 ps optimistic and
+``rx_data[21]``'s hold 3.8 ps optimistic, so release 1.1's views must not be
+used with the ECO'd block.

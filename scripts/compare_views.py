@@ -86,6 +86,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before")
     parser.add_argument("after")
+    parser.add_argument("--list", type=float, metavar="LIMIT",
+                        help="also list every table whose points move by more than LIMIT")
     args = parser.parse_args()
     try:
         before, after = read(args.before), read(args.after)
@@ -98,6 +100,7 @@ def main():
         mismatch.append(f"pin {pin} only in {'the first' if pin in before else 'the second'} file")
     worst = {}
     shared = {}
+    listed = []
     arcs = 0
     for pin in sorted(set(before) & set(after)):
         first, second = before[pin], after[pin]
@@ -126,6 +129,8 @@ def main():
                 kind = f"{table} ({arc[1]})"
                 shared[kind] = shared.get(kind, 0) + len(common)
                 deltas = [b[point] - a[point] for point in common]
+                if args.list is not None and max(abs(d) for d in deltas) > args.list:
+                    listed.append((max(deltas, key=abs), pin, f"{arc[0]} {arc[1]}", table))
                 for sign, delta in (("up", max(deltas)), ("down", min(deltas))):
                     entry = (kind, sign)
                     if entry not in worst or (delta > worst[entry][0] if sign == "up" else delta < worst[entry][0]):
@@ -136,6 +141,8 @@ def main():
         points = f" over {shared[key]} common table points" if key in shared else ""
         word = "rise" if sign == "up" else "fall"
         print(f"compare_views: {key} largest {word} {delta:+.4g} at {pin} {arc}{points}".rstrip())
+    for delta, pin, arc, table in sorted(listed, key=lambda item: (item[1], item[2], item[3])):
+        print(f"compare_views: moved {delta:+.4g} {table} at {pin} {arc}")
     for line in mismatch:
         print(f"compare_views: {line}")
     return 1 if mismatch else 0
