@@ -575,7 +575,7 @@ outline, macros and the power grid are those of release 1.1, and no cell of
 release 1.1 moved. The sign-off's frozen check of the ECO'd block compares it
 with release 1.1's final DEF and passes with the ports, pins, pin order,
 outline, placement and clock tree kept, but for two removed gates and three
-added flops (run feco-5). The three new flops hang on existing ``clk_link``
+added flops (runs feco-5 and signoff-11). The three new flops hang on existing ``clk_link``
 leaf nets, so ``clk_link`` has three more sinks, and they sit in scan chain 2,
 a ``clk_link`` chain, which grows from 1,546 to 1,549 flops. The tester's
 pattern for that chain must take the new length and order from the ECO's
@@ -588,27 +588,36 @@ the same, line for line, and only obstruction rectangles move where cells were
 added and nets rerouted (5 to 30 of some 700 to 3,400 a routing layer). The
 timing models have the same pins and arcs, and their clock-to-output arcs and
 clock tree arcs move by 0.2 ps at most, but the ECO changed the input paths of
-three receive ports (``make feco_compare_views``, at SS, func and shift
-alike):
+some receive ports (``make feco_compare_views``, run signoff-11; func and
+shift alike). Those that move by more than 1 ps at SS:
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - setup requirement
-     - hold requirement
+     - setup requirement at SS (FF)
+     - hold requirement at SS (FF)
    * - ``rx_data[2]``
-     - up to 12.8 ps more (5.1 ps at FF)
-     - up to 12.8 ps less
+     - 12.8 ps more (5.1)
+     - 12.8 ps less (5.0)
    * - ``rx_data[21]``
-     - up to 3.8 ps less
-     - up to 3.8 ps more (1.6 ps at FF)
+     - 3.8 ps less (1.6)
+     - 3.8 ps more (1.6)
    * - ``rx_data[24]``
-     - up to 2.4 ps more
-     - up to 2.4 ps less
+     - 2.4 ps more (0.9)
+     - 2.4 ps less (0.9)
+   * - ``rx_data[72]``
+     - 1.6 ps more (0.7)
+     - 1.6 ps less (0.7)
+   * - ``rx_data[92]``
+     - 1.2 ps less (under 0.5)
+     - 1.1 ps more (under 0.5)
 
-The block's own sign-off holds every port to its budget with these paths (run
-feco-5), so the PHY interface's budgets still hold. A chip timed with release
-1.1's views would read ``rx_data[2]``'s setup 12.8 ps optimistic and
-``rx_data[21]``'s hold 3.8 ps optimistic, so release 1.1's views must not be
-used with the ECO'd block.
+Fifteen more ``rx_data`` ports move by 0.5 to 0.9 ps either way, and the
+rest by less. The block's own sign-off holds every port to its budget with
+these paths (run signoff-11), so the PHY interface's budgets still hold. A
+chip timed with release 1.1's views would read ``rx_data[2]``'s setup 12.8 ps
+optimistic and ``rx_data[21]``'s hold 3.8 ps optimistic, so release 1.1's
+views must not be used with the ECO'd block. The cause of these moves was not
+traced; the ECO's cones reuse nets of the link state's next-state logic, and
+its rerouted wires pass near the receive ports' paths.
