@@ -619,5 +619,4 @@ these paths (run signoff-11), so the PHY interface's budgets still hold. A
 chip timed with release 1.1's views would read ``rx_data[2]``'s setup 12.8 ps
 optimistic and ``rx_data[21]``'s hold 3.8 ps optimistic, so release 1.1's
 views must not be used with the ECO'd block. The cause of these moves was not
-traced; the ECO's cones reuse nets of the link state's next-state logic, and
-its rerouted wires pass near the receive ports' paths.
+traced to single nets.
