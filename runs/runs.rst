@@ -693,7 +693,7 @@ deck runs in the whole sign-off.
    * - feco-5
      - bf710a2 (work tree)
      - whole sign-off of the ECO'd block with the patched bench: SIGNOFF PASS, 28 passed; 25 cells added, 2 removed, 0 moved, 78 nets rerouted
-     - +22.6 / +27.6
+     - +22.6 / +30.0 (first given as +27.6, release 1.1's figure)
      - 0
      - +7.9
      - n/a
@@ -709,4 +709,44 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - n/a
+     - `Sign-off <signoff.rst>`_
+   * - withdraw-3
+     - fcf94d1
+     - the withdraw sweep in the ECO's copy with edge-aligned runs at 150 to 167 MHz: released RTL fails at 125 and 100 MHz, patched passes; aligned runs pass on both
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
+   * - feco-checks-1
+     - 34c0619
+     - the project checks on the ECO'd block of feco-5, all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Functional ECO <eco.rst>`_
+   * - signoff-10
+     - 2e98c17
+     - ``make signoff``, clean checkout: release sign-off PASS, the ECO's sign-off refused ``--record`` with ``--release``; stopped
+     - +22.6 / +27.6
+     - 0
+     - +7.9
+     - n/a
+     - 0
+     - 16,154 (sign-off)
+     - `Sign-off <signoff.rst>`_
+   * - signoff-11
+     - 21cba9c
+     - ``make signoff``, clean checkout, both configurations: SIGNOFF PASS, 28 and 29 passed, every project check of both passes
+     - +22.6 / +30.0 (ECO'd block)
+     - 0
+     - +7.9
+     - n/a
+     - 0 (router), kit deck: pass
+     - 16,157 (sign-off)
      - `Sign-off <signoff.rst>`_

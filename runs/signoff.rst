@@ -699,3 +699,107 @@ ci-10, the same on a fresh clone of commit 50e2906 (tag v1.1), passed all seven 
 Run ci-11, the same on a fresh clone of commit 56e6afd (main with the release 1.2 work merged: the
 models with the 100 MHz runs, the ECO patch, stage and configuration), passed all seven steps in
 1,229 s (20 min 30 s).
+
+
+Release 1.2: runs signoff-10, signoff-11 and release-12
+-------------------------------------------------------
+
+``make signoff`` now rebuilds release 1.1 and its functional ECO from the committed files, runs
+the whole sign-off of both configurations with ``--record`` (``signoff/d2d_bridge.toml`` and
+``signoff/d2d_bridge_feco.toml``), then the project's checks on both (``project-checks`` and
+``feco_project_checks``). The release bars on the ECO's configuration run after it, on its build
+(``make feco_release_run``).
+
+Run signoff-10 was ``make signoff`` on a clean checkout of commit 2e98c17, which ran the ECO's
+sign-off with ``--release --record``. The release's sign-off passed (SIGNOFF PASS d2d_bridge: 28
+passed), and the ECO's ended at once::
+
+    signoff run signoff/d2d_bridge_feco.toml -j 8 --release --out build/signoff/d2d_bridge_feco --record
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The run was stopped during the release's project checks, since the ECO's project checks read the
+ECO's sign-off folder. Commit 6939307 makes the ECO's sign-off a plain run with ``--record`` and
+puts the release bars in ``make feco_release_run``.
+
+Run signoff-11 is ``make signoff`` on a clean checkout of commit 21cba9c beside the locked folder,
+from an empty build folder (111 min, exit 0). Release 1.1's final DEF is again a8de01fe, and the
+ECO's final DEF (f78deaef) equals that of run feco-5. The ECO stage reported::
+
+    functional_eco: 29726 endpoints compared on 512 patterns, 5 changed
+    functional_eco: 21 pairs proved, 2 refuted, 0 undecided
+    functional_eco: 25 cells added (3 flops), 2 removed, 0 resized, 0 moved, 57 nets rerouted, 16 nets of the database reused, 0 repair rounds
+    functional_eco: setup at SS, 9.9 ps before, 9.9 ps after
+    functional_eco: hold at FF, 8.0 ps before, 8.0 ps after
+
+(the flow's own timing, on the router's extraction). Both sign-offs passed::
+
+    SIGNOFF PASS d2d_bridge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 318 s
+    PASS  frozen       7 of 7 items passed, 329 s
+            note: placement: frozen.except allows 2 changes
+            note: clock_tree: frozen.except allows 3 changes
+    PASS  crossings    8 of 8 items passed, 407 s
+    PASS  slack        36 of 36 items passed, 571 s
+    PASS  bench        17 of 17 items passed, 915 s
+    PASS  ir           2 of 2 items passed, 1913 s
+    PASS  mutants      2 of 2 items passed, 2035 s
+    PASS  sdc          24 of 24 items passed, 2784 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS d2d_bridge_feco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO's frozen items are ports, pins, pin_order, outline, placement and clock_tree, each "0
+changes", and "0 frozen.except names that match no change". Its goals: cells_added 25 (at most
+60), cells_removed 2 (10), cells_resized 0 (10), cells_moved 0 (20), nets_rerouted 78 (200), the
+die area 42,608 um2 (42,609) and the throughput goals 1000 and 1000. The sign-off counts 78
+rerouted nets against the release's final DEF, the ECO stage 57 of its own; the shift repair and
+the final limit round add the rest. Every project check of both passed; ``runs/signoff.csv``
+did not change (the figures equal those of signoff-9 and feco-5).
+
+Timing before and after the ECO, worst slack by group (``scripts/worst_paths.py``; slack in ps):
+
+==========================  ================  ==================
+mode, corner, check, group  release 1.1       ECO'd block
+==========================  ================  ==================
+func SS setup clk_link      +22.6             +22.6
+func SS setup clk_fab       +27.6             +30.0
+func SS setup pclk          +1,304.2          +1,304.2
+func SS setup path delay    +148.0            +148.0
+func FF hold clk_link       +7.9              +7.9
+func FF hold clk_fab        +8.6              +8.6
+func FF hold pclk           +12.2             +12.2
+func SS hold clk_link       +22.2             +22.2
+func SS hold clk_fab        +24.2             +24.2
+shift SS setup path delay   +210.1            +210.1
+shift SS setup clk_fab      +5,531.6          +5,529.2
+shift FF hold clk_link      +7.9              +7.9
+==========================  ================  ==================
+
+The worst ``clk_fab`` setup path is the same in both, ``m_axi_arready`` to the clock gate of the
+AR skid buffer, and reads 2.4 ps better on the ECO'd block; the cause was not traced. Run feco-5's row in the
+run table gave ``clk_fab`` as +27.6 ps, release 1.1's figure; on the same DEF its report reads
++30.0 ps, and the row is corrected.
+
+=========================================  =====================  =====================
+figure (signoff-11)                        release 1.1            ECO'd block
+=========================================  =====================  =====================
+port skew                                  16.1 ps                16.1 ps
+power / drop VDD / drop VSS                236.28 mW, 2.5177%,    236.29 mW, 2.5177%,
+                                           2.6136%                2.6133%
+placed cells, cell area                    96,815, 16,154.3 um2   96,838, 16,157.2 um2
+registers, timed endpoints                 24,522, 104,420        24,525, 104,432
+wire length, vias                          955,259 um, 1,104,723  955,553 um, 1,105,098
+coverage lines / branches                  100% / 100%            100% / 100%
+mutants, all / control                     29 of 30 / 20 of 20    29 of 30 / 20 of 20
+RTL simulation of the twelve runs          26.8 s                 30.5 s
+=========================================  =====================  =====================
+
+The project checks of the ECO'd block (``feco_project_checks``) read as in run feco-checks-1:
+bench from random starts 24 of 24, routed checks 8 of 8, layout checks 0 failed (clk_link
+insertion 232.2 to 323.9 ps at SS, skew 36.4 ps, offsets +58.8/+29.1 and +34.2/+19.1 ps, hold
+buffers 4.01%, SLVT 7.27%), scan shift through 16 chains and 24,525 flops, reset X 0 unknown in
+194,121 checks, NAK loop 9 link cycles worst over 152 loops, both equivalence checks EQUIVALENT,
+hand-off ports 12 of 12 and 14 of 14 at SS and FF, hand-off timing 6 of 6, register-file power and
+the project's drop 2.83% on each rail. ``feco_compare_views`` found the same pins and arcs in all
+four timing models, with the moved input requirements that the integration notes list.
