@@ -480,3 +480,21 @@ The obstructions differ where cells were added and nets rerouted: on M2, M3 and 
 rectangles of 736 to 3,414 a layer come and go, and on the threshold-voltage layers 2 to 9 of 5,108
 to 13,004.
 
+
+
+Release 1.2
+-----------
+
+Run signoff-11 (sign-off record) is ``make signoff`` on a clean checkout of commit 21cba9c: it
+rebuilt release 1.1 and the ECO from the committed files, and both configurations ended SIGNOFF
+PASS with every project check passing on both. The ECO's final DEF is the one of feco-5, and its
+figures are feco-5's (the clk_fab setup slack of feco-5's row in the run table is corrected there to
++30.0 ps). Run release-12 applies the release bars to the ECO's configuration on that build. The
+edge-aligned withdraw runs and the sweep in the patched copy are run withdraw-3 (bench record).
+
+``make feco_compare_views`` compares the ECO's four timing models with release 1.1's
+(``scripts/compare_views.py``): the same 2,681 pins and 5,325 arcs (5,338 in shift), clock-to-output
+and clock tree arcs within 0.22 ps, and input requirements that move at some receive ports, by up
+to 12.8 ps at ``rx_data[2]``. The integration notes list them. The script was seen to exit 1 on a
+copy of the ECO's SS model with one arc's related pin renamed, and 2 on a table with one value too
+many and on a missing file.

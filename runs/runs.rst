@@ -750,3 +750,13 @@ deck runs in the whole sign-off.
      - 0 (router), kit deck: pass
      - 16,157 (sign-off)
      - `Sign-off <signoff.rst>`_
+   * - release-12
+     - 21cba9c (build of signoff-11)
+     - release bars on the ECO's configuration: SIGNOFF PASS, 30 passed, record 19 of 19
+     - +22.6 / +30.0
+     - 0
+     - +7.9
+     - n/a
+     - 0 (router), kit deck: pass
+     - 16,157 (sign-off)
+     - `Sign-off <signoff.rst>`_

@@ -803,3 +803,21 @@ buffers 4.01%, SLVT 7.27%), scan shift through 16 chains and 24,525 flops, reset
 hand-off ports 12 of 12 and 14 of 14 at SS and FF, hand-off timing 6 of 6, register-file power and
 the project's drop 2.83% on each rail. ``feco_compare_views`` found the same pins and arcs in all
 four timing models, with the moved input requirements that the integration notes list.
+
+Run release-12 is ``make feco_release_run`` (``signoff run signoff/d2d_bridge_feco.toml -j 8
+--release --out build/signoff/d2d_bridge_feco_release``) on the build of signoff-11, 49 minutes.
+With the release bars nothing may be open, and the record check compares the main figures with
+``runs/signoff.csv`` as signoff-11 wrote it::
+
+    PASS  frozen       7 of 7 items passed, 271 s
+    PASS  bench        17 of 17 items passed, 854 s
+    PASS  mutants      2 of 2 items passed, 1656 s
+    PASS  sdc          24 of 24 items passed, 2932 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS d2d_bridge_feco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of the ECO's sign-off in signoff-11 but for the RTL simulation time of the
+twelve runs (24.5 s against 30.5 s, the machine's load). Release 1.2 is tagged v1.2 on the commit
+that records these runs; the commits between 21cba9c and it change only documents, run records,
+the listing option of the view comparison and the committed picture.
