@@ -760,3 +760,13 @@ deck runs in the whole sign-off.
      - 0 (router), kit deck: pass
      - 16,157 (sign-off)
      - `Sign-off <signoff.rst>`_
+   * - ci-12
+     - 88b8197 (v1.2)
+     - clean-clone CI, seven steps passed in 1,028 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Sign-off <signoff.rst>`_

@@ -821,3 +821,18 @@ Its figures equal those of the ECO's sign-off in signoff-11 but for the RTL simu
 twelve runs (24.5 s against 30.5 s, the machine's load). Release 1.2 is tagged v1.2 on the commit
 that records these runs; the commits between 21cba9c and it change only documents, run records,
 the listing option of the view comparison and the committed picture.
+
+Clean-clone CI, run ci-12
+-------------------------
+
+Run ci-12 is ``.ci/run`` with an empty HOME and an empty environment but for PATH, on a fresh
+clone of commit 88b8197 (tag v1.2). It passed all seven steps in 1,028 s (17 min 8 s)::
+
+    passed ci-bench
+    passed ci-random
+    passed ci-flow
+    passed ci-early
+    passed ci-sim
+    passed ci-equivalence
+    passed ci-model
+    7 passed, 0 failed

@@ -86,7 +86,7 @@ Figures are those of release 1.2, the ECO'd block, from the whole sign-off of
 `signoff/d2d_bridge_feco.toml` in run signoff-11 (`make signoff` on a clean checkout of commit
 21cba9c) and from the project checks of that same `make signoff`, unless a row names another run.
 Where release 1.1's figure in the same run differs, the row gives it too. Release 1.2 is tagged
-v1.2 on the commit that records these runs; the commits between 21cba9c and it change only
+v1.2 on commit 88b8197, which records these runs; the commits between 21cba9c and it change only
 documents, run records, the view comparison's listing option and the picture. Run records are in
 [runs/](runs/runs.rst).
 
@@ -198,8 +198,8 @@ the bench's runs from random start states, the reference model's tests and the t
 with an empty HOME and an empty environment on a fresh clone, run ci-8) passed all seven steps in
 1,589 s on commit 5bd6b84. Run ci-9 of commit 4dce593 passed all seven steps in 1,814 s, over the 30 minutes that CI aims at,
 so the model step now runs beside the others. Run ci-10 of the release commit 50e2906 (tag v1.1)
-passed all seven steps in 1,366 s, and run ci-11 of commit 56e6afd, with the release 1.2 work, in
-1,229 s.
+passed all seven steps in 1,366 s, run ci-11 of commit 56e6afd, with the release 1.2 work, in
+1,229 s, and run ci-12 of the release 1.2 commit 88b8197 (tag v1.2) in 1,028 s.
 
 | command | what it does |
 |---|---|
