@@ -29,7 +29,9 @@ FINAL_DIR := $(BUILD)/final
 
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.tcl)
 FLOW_SCRIPTS := flow/settings.tcl flow/clock_root.tcl flow/read_design.tcl
-LAYOUT_ENV = NETLIST=$(SYNTH_DIR)/d2d_bridge.v SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
+# The speed grade that settings.tcl reads; the constraints name their own
+CLOCK_GRADE ?= 1500
+LAYOUT_ENV = NETLIST=$(SYNTH_DIR)/d2d_bridge.v SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) CLOCK_GRADE=$(CLOCK_GRADE)
 
 
 # A stage is redone when the content of an input changes, not its date: each input is
@@ -57,6 +59,7 @@ include tools/equivalence.mk
 include tools/handoff.mk
 include tools/ir.mk
 include flow/handoff_checks.mk
+include flow/grade.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan scan_swap pdn global_place stitch place cts global_route route eco eco_shift final gds
@@ -228,6 +231,7 @@ ci-model:
 # both with --record, then the project's own checks on both. The release bars run after it, on its
 # build: make feco_release_run
 SIGNOFF_DIR := build/signoff/d2d_bridge
+MACRO_MIN_MW ?= 3.0
 
 .PHONY: signoff signoff-run project-checks check_macro_power
 # The project checks run after a failing sign-off too, and either failure fails the target
@@ -255,4 +259,4 @@ project-checks: final
 
 # Register-file power in the sign-off's IR workload, which the whole run above writes
 check_macro_power:
-	$(PYTHON) scripts/check_macro_power.py $(SIGNOFF_DIR)/power/instances.tsv
+	$(PYTHON) scripts/check_macro_power.py --min-mw $(MACRO_MIN_MW) $(SIGNOFF_DIR)/power/instances.tsv

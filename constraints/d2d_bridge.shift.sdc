@@ -33,5 +33,7 @@ foreach {clock first last} $scan_chain_ranges {
     }
 }
 
+# Crossings keep the bound of one functional link period
+source $constraints_dir/clock_periods.tcl
 source $constraints_dir/d2d_bridge.crossings.tcl
 source $constraints_dir/skew_schedule.tcl

@@ -16,7 +16,7 @@ FECO_PATCHES := $(sort $(wildcard eco/*.patch))
 FECO_RELEASED := $(RTL_FILES) $(sort $(shell find tb tests/cases -type f 2>/dev/null)) design.json
 # Read when a recipe runs, after the copy exists, so that a file added by a patch is synthesized too
 FECO_RTL_FILES = $(FECO_SOURCE)/rtl/d2d_pkg.sv $(filter-out %/d2d_pkg.sv,$(sort $(shell ls $(FECO_SOURCE)/rtl/*.sv)))
-FECO_LAYOUT_ENV = NETLIST=$(FECO_SYNTH_DIR)/d2d_bridge.v SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
+FECO_LAYOUT_ENV = NETLIST=$(FECO_SYNTH_DIR)/d2d_bridge.v SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) CLOCK_GRADE=$(CLOCK_GRADE)
 
 .PHONY: feco feco_source feco_synth feco_patch feco_shift feco_final feco_gds feco_picture feco_timing feco_clean \
   feco_signoff_run feco_flush_skew
@@ -150,7 +150,7 @@ feco_compare_views:
 	done; exit $$status
 
 feco_check_macro_power:
-	$(PYTHON) scripts/check_macro_power.py $(FECO_SIGNOFF_DIR)/power/instances.tsv
+	$(PYTHON) scripts/check_macro_power.py --min-mw 3.0 $(FECO_SIGNOFF_DIR)/power/instances.tsv
 
 # The ECO's configuration includes the same limits and names the same bumps as the release's
 feco_check_ir:

@@ -33,8 +33,8 @@ handoff_view = $(HANDOFF_DIR)/$(if $(filter func,$(1)),d2d_bridge_$(2),d2d_bridg
 define handoff_ports
 	$(call run_layout,flow/handoff_ports.tcl,$(HANDOFF_CHECK_DIR)/flat_$(1)_$(2),MODE=$(1) CORNER=$(2) VIEW=flat \
 	  VIEW_NETLIST=$(HANDOFF_DIR)/d2d_bridge.v VIEW_SPEF=$(HANDOFF_DIR)/d2d_bridge.spef \
-	  SDC_MODE=constraints/d2d_bridge.$(1).sdc)
-	$(call run_layout,flow/handoff_ports.tcl,$(HANDOFF_CHECK_DIR)/model_$(1)_$(2),MODE=$(1) CORNER=$(2) VIEW=model \
+	  SDC_MODE=$(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT)))
+	$(call run_layout,flow/handoff_ports.tcl,$(HANDOFF_CHECK_DIR)/model_$(1)_$(2),MODE=$(1) CORNER=$(2) VIEW=model CLOCK_GRADE=$(CLOCK_GRADE) \
 	  VIEW_LEF=$(HANDOFF_DIR)/d2d_bridge.lef VIEW_LIB=$(call handoff_view,$(1),$(2)) \
 	  VIEW_TOP=$(HANDOFF_CHECK_DIR)/d2d_bridge_top.v MEAN_ARRIVAL=$(HANDOFF_CHECK_DIR)/flat_$(1)_$(2)/mean_arrival.tsv)
 	$(PYTHON) scripts/check_handoff_ports.py --mode $(1) --corner $(2) --tolerance $(PORT_TOLERANCE) \

@@ -25,7 +25,9 @@ switch $mode {
             apb_in   input  {apb_*}              2250 pclk
             apb_out  output {apb_*}              2250 pclk
         }
-        set periods {clk_link 666.6 clk_fab 833.3 pclk 5000}
+        set ::clock_grade $::env(CLOCK_GRADE)
+        source [file dirname [info script]]/../constraints/clock_periods.tcl
+        set periods [list clk_link $link_period clk_fab $fab_period pclk $apb_period]
     }
     shift {
         # Chains 0 to 5 on clk_link, 6 to 14 on clk_fab and 15 on pclk, as in the scan constraints

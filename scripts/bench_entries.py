@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Print the number of the bench's runs in design.json, or one run's plusargs without the simulator's own."""
+"""Print the number of the bench's runs in design.json, or one run's plusargs without the simulator's own,
+with the link period of the description's first clock."""
 
 import argparse
 import json
@@ -14,7 +15,8 @@ def main():
     args = parser.parse_args()
 
     with open(args.design) as stream:
-        runs = json.load(stream)["bench"]["plusargs"]
+        design = json.load(stream)
+    runs = design["bench"]["plusargs"]
     if not runs:
         raise SystemExit(f"bench_entries: {args.design} lists no bench runs")
     if args.count:
@@ -25,6 +27,9 @@ def main():
 
     # The random start of the sign-off's simulator is set by its own plusargs; this run sets its own
     words = [word for word in runs[args.entry - 1].split() if not word.startswith("+verilator+")]
+
+    # The bench takes the link period from the first clock, as in the sign-off's runs
+    words.append(f"+period_ns={design['clocks'][0]['period_ns']}")
     print(" ".join(words))
     return 0
 

@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-"""Hold each register file's power in the sign-off's IR workload to the specification's 3 mW."""
+"""Hold each register file's power in the sign-off's IR workload to the specification's figure (3 mW, 3.2 at 1.6 GHz)."""
 
 import argparse
 import sys
 
-MACRO_MIN_MW = 3.0
 MACRO_CELLS = ("fakeregfile_128x64", "fakeregfile_64x64")
 MACRO_COUNT = 18
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -12,6 +11,7 @@ COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--min-mw", type=float, required=True, help="the least power of each register file in mW")
     parser.add_argument("instances", help="the sign-off's instance power report (power/instances.tsv)")
     args = parser.parse_args()
 
@@ -31,10 +31,10 @@ def main():
 
     failed = 0
     for name, cell, (internal, switching, leakage, total) in sorted(macros):
-        state = "PASS" if total >= MACRO_MIN_MW else "FAIL"
+        state = "PASS" if total >= args.min_mw else "FAIL"
         failed += state == "FAIL"
         print(f"{state} {name} ({cell}): {total:.2f} mW (internal {internal:.2f}, switching {switching:.3f}, "
-              f"leakage {leakage:.3f}), at least {MACRO_MIN_MW:.0f} mW")
+              f"leakage {leakage:.3f}), at least {args.min_mw:g} mW")
     if len(macros) != MACRO_COUNT:
         print(f"FAIL register files: {len(macros)} in the report, expected {MACRO_COUNT}")
         failed += 1

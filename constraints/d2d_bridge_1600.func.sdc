@@ -1,0 +1,4 @@
+# Haridwar-D2D functional mode of the 1.6 GHz grade (times in ps, loads in fF)
+
+set ::clock_grade 1600
+source [file dirname [info script]]/d2d_bridge.func.sdc

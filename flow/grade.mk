@@ -1,0 +1,59 @@
+# The 1.6 GHz grade: release 1.2's function, synthesized and laid out again at a 625 ps link clock
+#
+# The grade builds from the flush patch's copy of the sources (eco/eco.mk) in a build folder of its
+# own. Every stage of the Makefile runs again there with the grade's constraints, which name the
+# grade before they read the common ones, and with CLOCK_GRADE in the layout's environment.
+
+GRADE := 1600
+GRADE_BUILD := build/d2d_bridge_$(GRADE)
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_SIGNOFF_DIR := build/signoff/d2d_bridge_$(GRADE)
+GRADE_CONFIG := signoff/d2d_bridge_$(GRADE).toml
+GRADE_VARS = BUILD=$(GRADE_BUILD) CLOCK_GRADE=$(GRADE) \
+  SDC_FUNC=constraints/d2d_bridge_$(GRADE).func.sdc SDC_SHIFT=constraints/d2d_bridge_$(GRADE).shift.sdc \
+  SDC_HANDOFF=constraints/d2d_bridge_$(GRADE).handoff.sdc SDC_HANDOFF_SHIFT=constraints/d2d_bridge_$(GRADE).handoff_shift.sdc \
+  "RTL_FILES=$(FECO_RTL_FILES)" SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) IR_CONFIG=$(GRADE_CONFIG) \
+  SIM_DESIGN_JSON=$(GRADE_DESIGN) SIM_PKG=$(FECO_SOURCE)/rtl/d2d_pkg.sv MACRO_MIN_MW=3.2
+
+.PHONY: grade grade_design grade_stage grade_signoff_run grade_release_run grade_project_checks grade_compare_views \
+  grade_clean
+
+# The grade's design description: the patched copy's, with the link clock of the grade
+grade_design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(call content,$(FECO_SOURCE)/sources.sha256 constraints/clock_periods.tcl scripts/grade_design.py)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/grade_design.py --periods constraints/clock_periods.tcl --grade $(GRADE) \
+	  $(FECO_SOURCE)/design.json $@
+
+# Synthesis to GDS, the pictures and the hand-off views of the grade
+grade: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory $(GRADE_VARS) gds picture picture_glance handoff
+
+# One stage or target of the grade, while working: make grade_stage STAGE=place
+grade_stage: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(STAGE)
+
+grade_signoff_run:
+	signoff run $(GRADE_CONFIG) -j 8 --out $(GRADE_SIGNOFF_DIR) --record
+
+grade_release_run:
+	signoff run $(GRADE_CONFIG) -j 8 --release --out build/signoff/d2d_bridge_$(GRADE)_release
+
+# The project's own checks on the grade, as project-checks runs them on the release, and its timing
+# models against release 1.2's
+grade_project_checks: $(GRADE_DESIGN)
+	@status=0; \
+	  $(MAKE) --no-print-directory $(GRADE_VARS) project-checks || status=1; \
+	  $(MAKE) --no-print-directory grade_compare_views || { echo "project check failed: grade_compare_views"; status=1; }; \
+	  exit $$status
+
+grade_compare_views:
+	@status=0; for view in ss ff shift_ss shift_ff; do \
+	  echo "d2d_bridge_$$view.lib:"; \
+	  $(PYTHON) scripts/compare_views.py $(FECO)/handoff/d2d_bridge_$$view.lib $(GRADE_BUILD)/handoff/d2d_bridge_$$view.lib \
+	    || status=1; \
+	done; exit $$status
+
+grade_clean:
+	rm -rf $(GRADE_BUILD)
