@@ -34,5 +34,5 @@ $(HANDOFF_DIR)/d2d_bridge_shift_%.lib: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(HANDOF
 
 # Constraints by mode, written from the layout's own SDC on the extracted block
 $(HANDOFF_DIR)/d2d_bridge_%.sdc: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(call content,flow/handoff_sdc.tcl)
-	$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$*,$(LAYOUT_ENV) IN_DB=$(IN_DB) VIEW_DIR=$(HANDOFF_DIR) MODE=$* SDC_MODE=constraints/d2d_bridge.$*.sdc)
+	$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$*,$(LAYOUT_ENV) IN_DB=$(IN_DB) VIEW_DIR=$(HANDOFF_DIR) MODE=$* SDC_MODE=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)))
 	grep '^handoff:' $(HANDOFF_DIR)/sdc_$*/stage.log

@@ -5,7 +5,9 @@ IR_DIR ?= $(BUILD)/ir_layers
 IR_DB ?= $(SHIFT_DIR)/d2d_bridge.odb
 IR_POWER ?= $(SIGNOFF_DIR)/power/instances.tsv
 IR_POINTS ?=
-IR_MACRO_POWER = $(shell $(PYTHON) scripts/ir_layers.py macro_power signoff/d2d_bridge.toml)
+# The configuration whose limits and bumps the solve takes
+IR_CONFIG ?= signoff/d2d_bridge.toml
+IR_MACRO_POWER = $(shell $(PYTHON) scripts/ir_layers.py macro_power $(IR_CONFIG))
 IR_GROUPS = base $(shell $(PYTHON) scripts/ir_layers.py table - --groups | cut -f1)
 
 .PHONY: ir_layers
@@ -17,7 +19,7 @@ ir_layers:
 	    mkdir -p $(IR_DIR)/$$group; \
 	    env STAGE_DIR=$(IR_DIR)/$$group IR_NET=$$net IR_POWER=$(IR_POWER) IR_SHORT="$$layers" IN_DB=$(IR_DB) \
 	      IR_MACRO_POWER="$(IR_MACRO_POWER)" \
-	      IR_SOURCES="$$($(PYTHON) scripts/ir_layers.py sources signoff/d2d_bridge.toml $$net)" \
+	      IR_SOURCES="$$($(PYTHON) scripts/ir_layers.py sources $(IR_CONFIG) $$net)" \
 	      $(PNR) -log $(IR_DIR)/$$group/$$net.log tools/ir_layers.tcl > /dev/null 2>&1 \
 	      || (tail -5 $(IR_DIR)/$$group/$$net.log; exit 1); \
 	  done; \
@@ -35,7 +37,7 @@ check_ir:
 	@set -e; for net in VDD VSS; do \
 	  env STAGE_DIR=$(IR_CHECK_DIR)/base IR_NET=$$net IR_POWER=$(IR_POWER) IN_DB=$(IR_DB) \
 	    IR_MACRO_POWER="$(IR_MACRO_POWER)" \
-	    IR_SOURCES="$$($(PYTHON) scripts/ir_layers.py sources signoff/d2d_bridge.toml $$net)" \
+	    IR_SOURCES="$$($(PYTHON) scripts/ir_layers.py sources $(IR_CONFIG) $$net)" \
 	    $(PNR) -log $(IR_CHECK_DIR)/base/$$net.log tools/ir_layers.tcl > /dev/null 2>&1 \
 	    || (tail -5 $(IR_CHECK_DIR)/base/$$net.log; exit 1); \
 	done

@@ -22,6 +22,8 @@ SIM_MEASURE := /usr/bin/time -f "%e s elapsed, %M kB peak"
 # Files of the design and the bench, as the sign-off reads them
 SIM_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN_JSON)"))["files"]))')
 SIM_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN_JSON)"))["bench"]["files"]))')
+# The link period of the description's first clock, which the sign-off also gives the bench
+SIM_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(SIM_DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 SIM_MACROS := tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv
 
 # Cell models: the kit has RVT models only. The LVT and SLVT cells have the same functions, so
@@ -70,7 +72,7 @@ nak_netlist: $(CELL_MODELS_COPIED)
 	for seed in $(NAK_SEEDS); do \
 	  $(SIM_MEASURE) -o $(SIM_DIR)/nak_netlist/resources_$$seed.txt \
 	    $(SIM_TOOL) --top d2d_bridge_tb $(SIM_PKG) $(NETLIST_FILES) $(SIM_BENCH_FILES) \
-	    +test=link_errors +seed=$$seed > $(SIM_DIR)/nak_netlist/link_errors_$$seed.log 2>&1; \
+	    +test=link_errors +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/nak_netlist/link_errors_$$seed.log 2>&1; \
 	  echo "seed $$seed exit $$?" >> $(SIM_DIR)/nak_netlist/status.txt; \
 	  cat $(SIM_DIR)/nak_netlist/resources_$$seed.txt; \
 	done
