@@ -64,7 +64,7 @@ include flow/grade.mk
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan scan_swap pdn global_place stitch place cts global_route route eco eco_shift final gds
 all: gds picture handoff
-.PHONY: picture picture_placed picture_glance timing routed_timing check_floorplan check_routed clean
+.PHONY: picture picture_placed picture_glance timing routed_timing schedule_slack check_floorplan check_routed clean
 synth: $(SYNTH_DIR)/d2d_bridge.v
 floorplan: $(FLOORPLAN_DIR)/d2d_bridge.def
 scan_swap: $(SCAN_DIR)/d2d_bridge.def
@@ -134,6 +134,14 @@ $(FINAL_DIR)/d2d_bridge.gds: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/gd
 $(PLACE_DIR)/timing.rpt: $(call content,$(PLACE_DIR)/d2d_bridge.def flow/timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/timing.tcl,$(PLACE_DIR)/timing,$(LAYOUT_ENV) IN_DB=$(PLACE_DIR)/d2d_bridge.odb CLOCK_TREE_BUILT=0)
 	cp $(PLACE_DIR)/timing/timing.rpt $@
+
+# Slack on both sides of each skew schedule group, placed
+schedule_slack: $(PLACE_DIR)/schedule_slack.rpt
+
+$(PLACE_DIR)/schedule_slack.rpt: $(call content,$(PLACE_DIR)/d2d_bridge.def flow/schedule_slack.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/schedule_slack.tcl,$(PLACE_DIR)/schedule,$(LAYOUT_ENV) IN_DB=$(PLACE_DIR)/d2d_bridge.odb CLOCK_TREE_BUILT=0)
+	grep '^schedule:' $(PLACE_DIR)/schedule/stage.log
+	cp $(PLACE_DIR)/schedule/schedule_slack.rpt $@
 
 $(FINAL_DIR)/timing.rpt: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/timing.tcl flow/check_routed.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/timing.tcl,$(FINAL_DIR)/timing,$(LAYOUT_ENV) IN_DB=$(SHIFT_DIR)/d2d_bridge.odb SPEF=$(FINAL_DIR)/d2d_bridge.spef)
@@ -227,22 +235,25 @@ ci-model:
 	$(PYTHON) -m pytest -q model/tests
 	$(MAKE) --no-print-directory model
 
-# Sign-off: a clean rebuild from the committed files of release 1.1 and of its ECO, the whole sign-off of
-# both with --record, then the project's own checks on both. The release bars run after it, on its
-# build: make feco_release_run
+# Sign-off: a clean rebuild from the committed files of release 1.1, of its ECO (release 1.2) and of
+# the 1.6 GHz grade, the whole sign-off of each with --record, one at a time, then the project's own
+# checks on each. The release bars run after it, on its build: make feco_release_run grade_release_run
 SIGNOFF_DIR := build/signoff/d2d_bridge
 MACRO_MIN_MW ?= 3.0
 
 .PHONY: signoff signoff-run project-checks check_macro_power
 # The project checks run after a failing sign-off too, and either failure fails the target
 signoff:
-	$(MAKE) clean feco_clean
+	$(MAKE) clean feco_clean grade_clean
 	$(MAKE) gds picture feco
+	$(MAKE) grade
 	status=0; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory feco_signoff_run || status=1; \
+	  $(MAKE) --no-print-directory grade_signoff_run || status=1; \
 	  $(MAKE) --no-print-directory project-checks || status=1; \
 	  $(MAKE) --no-print-directory feco_project_checks || status=1; \
+	  $(MAKE) --no-print-directory grade_project_checks || status=1; \
 	  exit $$status
 
 signoff-run:

@@ -25,6 +25,28 @@ set skew_schedule {
      "Each id_remap compares the far ID against every valid entry and picks the hit or the lowest free entry in one fabric cycle. The entry register that takes the result is clocked late to lend that cycle time from the stage behind it, which only decodes the entry into the local ID."}
 }
 
+# The 1.6 GHz grade's own offsets, from its placed timing at 625 ps: group, SS, FF, reason
+source [file dirname [info script]]/clock_periods.tcl
+set grade_offsets {
+    1600 {
+        replay_read 40 21
+        "At 625 ps both sides of the replay read still meet by more than 100 ps once placed, and the launched side (read data into the TX stage) is the shorter, so the offset that balances them is about 42 ps. A smaller offset also shortens the replay bank's clock insertion."
+        remap_compare 40 21
+        "The fabric clock is as in release 1.2, and placed timing balances the compare stage against the allocate stage at about 48 ps, within a skew buffer's step of the released 40 ps, so the released offset stays."
+    }
+}
+if {[dict exists $grade_offsets $::clock_grade]} {
+    set rows {}
+    foreach row $skew_schedule {
+        lassign $row group clock query
+        foreach {name ss_offset ff_offset reason} [dict get $grade_offsets $::clock_grade] {
+            if {$name eq $group} { set row [list $group $clock $query $ss_offset $ff_offset $reason] }
+        }
+        lappend rows $row
+    }
+    set skew_schedule $rows
+}
+
 # The FF column serves sessions of the fast corner, the SS column all others
 set skew_corner ss
 if {([info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast")

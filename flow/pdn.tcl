@@ -22,6 +22,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$m5_strap_pitch / 2 - 0.12}] -pitch $m5_strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$m6_strap_pitch / 2 - 0.288}] -pitch $m6_strap_pitch -offset 0.513
+foreach {band_x band_pairs} $m5_band_straps {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$m5_strap_pitch / 2 - 0.12}] -pitch $m5_strap_pitch \
+        -offset [expr {$band_x + 0.3 + $m5_strap_pitch / 4}] -number_of_straps $band_pairs
+}
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] \
     -pitch $m7_strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_m8_pitch / 2 - $mesh_width}] \

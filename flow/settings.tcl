@@ -82,6 +82,17 @@ set m7_strap_pitch 21.6
 set m7_strap_width 0.544
 set macro_strap_width 0.544
 
+# Speed grade, from the environment: 1500 for releases 1.1 and 1.2, 1600 for the 1.6 GHz grade
+set clock_grade [expr {[info exists ::env(CLOCK_GRADE)] ? $::env(CLOCK_GRADE) : 1500}]
+
+# Extra M5 straps of the 1.6 GHz grade: in the TX arm (replay bank) and under the RX arm's
+# crossing macros, where the drop peaks, one more strap pair sits midway between the core's, so
+# each rail has a strap every 2.7 um there. Each band is its first x in um and its pair count.
+set m5_band_straps {}
+if {$clock_grade == 1600} {
+    set m5_band_straps {27.0 15 129.6 20}
+}
+
 # Scan
 set scan_chain_count 16
 
