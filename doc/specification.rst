@@ -1006,3 +1006,149 @@ breaks the rule that the link side clears only after a drain.
 
 All three models are run by ``make model``, and their results go into the run
 records.
+
+
+The 1.6 GHz grade
+-----------------
+
+A faster PHY runs the link at 1.6 GHz, so the block has a second speed grade,
+``d2d_bridge_1600``. Only ``clk_link`` changes, to 625.0 ps. ``clk_fab`` stays
+at 1.2 GHz, ``pclk`` at 200 MHz and scan shift at 100 MHz on every root. The
+grade has the function of release 1.2 (the released RTL with the flush
+request change) and takes release 1.1's place beside the PHY, so its ports,
+pins, pin order and outline are those of release 1.1's routed block. It is
+synthesized and laid out again from the RTL at the new period. The periods of
+both grades are written once, in the constraints' table of clock periods,
+from which the constraints, the layout and the grade's design description
+take them.
+
+Budgets at 625 ps
+~~~~~~~~~~~~~~~~~
+
+Every absolute figure of the requirements holds at the new period. The link
+clock loses 41.6 ps everywhere, and the port paths lose it from a budget
+that was already the smallest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - 1.5 GHz
+     - 1.6 GHz
+     - note
+   * - register to register on ``clk_link``
+     - 646.6 ps
+     - 605.0 ps
+     - period less 20 ps setup uncertainty
+   * - PHY port to port register
+     - 411.6 ps
+     - 625 - 235 - 20 = 370.0 ps
+     - against the mean clock arrival at the port registers
+   * - crossings, reset ports, idle scan ports
+     - 666.6 ps
+     - 625.0 ps
+     - one link period, in both modes
+   * - ``clk_link`` insertion
+     - at most 380 ps
+     - at most 380 ps
+     - 61% of the new period
+   * - ``clk_link`` skew beyond the offsets
+     - at most 60 ps
+     - at most 60 ps
+     -
+   * - NAK loop
+     - 10 link cycles (6.67 ns)
+     - 10 link cycles (6.25 ns)
+     - 8 cycles of logic, 9 as the testbench reads it
+   * - hold at FF and SS
+     - 8 ps uncertainty
+     - 8 ps uncertainty
+     - independent of the period
+   * - register file power in the drop
+     - 3.0 mW each
+     - 3.2 mW each
+     - the requirement's 3 mW at full rate scaled by 1.6 / 1.5
+
+As in release 1.1, the port budgets count from the mean clock arrival at the
+block's port registers, as the sign-off times them. The insertion delay up to
+those registers is therefore not part of the 370 ps. The chip adds the mean
+arrival that the integration notes give to its own clock latency at the PHY,
+and the block's timing models carry it in their arcs.
+
+The crossing bound is the same maximum delay of one link period, ignoring
+clock latency, in functional and in shift mode. It keeps the bits of a Gray
+pointer within one period of the fastest clock, and it also bounds the three
+bits of the link side's fabric synchronizer in the flush handshake
+(``fab_ack``, ``fab_restart`` and ``fab_req_seen``). The flush change needs
+those bits to arrive within about one link period of each other, while a hang
+needs about 3 ns of skew, so the 625 ps bound covers the change at the new
+period as 666.6 ps did at the old one. The NAK loop is counted in link cycles
+and its stages do not change, so it stays at 8 cycles of logic, provided that
+every stage meets the shorter period.
+
+Figures given in link cycles keep their cycle counts and shrink in time by
+15/16. The minimum length of ``rst_link_n`` is 4 link cycles, 2.5 ns. The
+settle wait of the flush request is 16 link cycles, 10.0 ns or 12 fabric
+cycles at 1.2 GHz, and the echo wait of release 1.2 makes the handshake
+independent of it. ``REPLAY_TIMEOUT`` and the NAK loop count link cycles
+against a far die that runs the same link clock.
+
+Each register file counts 3.2 mW in the static drop on top of its Liberty
+power. The replay bank runs both ports on ``clk_link`` and each crossing bank
+one port, and the crossing banks get the same figure to keep one rule.
+
+Power grid
+~~~~~~~~~~
+
+At 1.6 GHz the link logic and the replay bank draw about 16/15 of their
+power. We estimated the drop on release 1.1's routed grid by scaling the
+dynamic power of every instance in the sign-off's workload by 16/15 (the
+fabric and APB logic too, which overstates it) and counting 3.2 mW per
+register file: 252 mW, and the project's own solve read 3.01% on each rail,
+just over the limit. The worst points lie in the TX arm beside the replay
+bank (VDD, 21.1 mV at 32, 38 um) and under the RX arm's crossing macros (VSS,
+21.1 mV at 190, 106 um). At both, most of the drop is in the cells' rails and
+the M5 straps, so the grade adds one M5 strap pair midway between the core's
+pairs over those two bands (x from 32 to 108 um and from 135 to 238 um), which
+gives each rail a strap every 2.7 um there and halves the longest run along a
+rail to a strap. The bumps, the M9 and M8 mesh and the M6 and M7 straps stay
+as the chip places them.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The schedule is derived again from the grade's placed timing at 625 ps. With
+ideal clocks, a later group clock adds its offset to the slack of every path
+that the group captures and takes it from every path that it launches, so the
+offset that balances the two sides is the present one plus half their
+difference (``make schedule_slack``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - group
+     - SS
+     - FF
+     - reason
+   * - replay macro read clocks
+     - +40 ps
+     - +21 ps
+     - With the released +60 ps, the placed grade has 157 ps on the paths
+       that the read clocks capture (address and enable) and 122 ps on those
+       that they launch (read data into the TX stage), so the two sides
+       balance at about 42 ps. At +40 ps they read 128 and 139 ps. The
+       smaller offset also shortens the replay bank's clock insertion.
+   * - ``id_remap`` compare registers
+     - +40 ps
+     - +21 ps
+     - ``clk_fab`` is unchanged. The placed grade has 114 ps on the captured
+       side and 126 ps on the launched side, which balance at about 46 ps,
+       within one skew buffer's step of the released offset, so it stays.
+
+Both groups meet by more than 100 ps on each side once placed, so neither
+offset is needed for setup at placement. We keep them at the balance point
+because it leaves the most slack on both sides for the clock tree and routing
+to take. The cost is hold on the captured side, 21 ps less at FF for the
+replay address and enable, which the hold repair covers.
