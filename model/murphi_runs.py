@@ -8,6 +8,7 @@ so that the same trace comes out every time.
 
 import argparse
 import concurrent.futures
+import math
 import pathlib
 import re
 import subprocess
@@ -19,12 +20,22 @@ LINK = ROOT / "murphi" / "link_protocol.m"
 REMAP = ROOT / "murphi" / "id_remap.m"
 FLUSH = ROOT / "murphi" / "flush_handshake.m"
 
-# fabric clocks other than 1.2 GHz, in ticks of 1/6 ns
-FAB_300MHZ = {"FAB_PERIOD": 20, "HYPER": 20, "PHASES": 4}
-FAB_200MHZ = {"FAB_PERIOD": 30, "HYPER": 60, "PHASES": 2}
-FAB_150MHZ = {"FAB_PERIOD": 40, "HYPER": 40, "PHASES": 4}
-FAB_125MHZ = {"FAB_PERIOD": 48, "HYPER": 48, "PHASES": 4}
-FAB_100MHZ = {"FAB_PERIOD": 60, "HYPER": 60, "PHASES": 4}
+
+def clocks(link_period, fab_period):
+    """Clock constants in ticks. The edges repeat after the least common multiple of the periods,
+    and the fabric edges fall on every offset from the link edges that is a multiple of the
+    greatest common divisor, so that many start phases cover every phase relation."""
+    return {"LINK_PERIOD": link_period, "FAB_PERIOD": fab_period,
+            "HYPER": math.lcm(link_period, fab_period), "PHASES": math.gcd(link_period, fab_period)}
+
+
+# fabric clocks other than 1.2 GHz, link clock at 1.5 GHz, in ticks of 1/6 ns
+FAB_300MHZ = clocks(4, 20)
+FAB_200MHZ = clocks(4, 30)
+FAB_150MHZ = clocks(4, 40)
+FAB_125MHZ = clocks(4, 48)
+FAB_100MHZ = clocks(4, 60)
+
 NO_SKEW = {"SKEW": "false"}
 NO_SETTLE_CHECK = {"SETTLE_CHECK": "false"}
 NO_CHECKS = {"SETTLE_CHECK": "false", "CLEAR_CHECK": "false"}
