@@ -36,6 +36,14 @@ FAB_150MHZ = clocks(4, 40)
 FAB_125MHZ = clocks(4, 48)
 FAB_100MHZ = clocks(4, 60)
 
+# The 1.6 GHz grade, in ticks of 1/4.8 ns (208.3 ps): the link clock every 3 ticks. 125 MHz
+# (38.4 ticks) falls between ticks and has no run.
+GRADE_1200MHZ = clocks(3, 4)
+GRADE_300MHZ = clocks(3, 16)
+GRADE_200MHZ = clocks(3, 24)
+GRADE_150MHZ = clocks(3, 32)
+GRADE_100MHZ = clocks(3, 48)
+
 NO_SKEW = {"SKEW": "false"}
 NO_SETTLE_CHECK = {"SETTLE_CHECK": "false"}
 NO_CHECKS = {"SETTLE_CHECK": "false", "CLEAR_CHECK": "false"}
@@ -125,6 +133,35 @@ RUNS = [
     ("flush_echo_one_cycle_125mhz", FLUSH, {**FAB_125MHZ, **ECHO_ONE_CYCLE, **NO_SETTLE_CHECK},
      UNDRAINED),
     ("flush_echo_one_cycle_100mhz", FLUSH, {**FAB_100MHZ, **ECHO_ONE_CYCLE, **NO_SETTLE_CHECK},
+     UNDRAINED),
+    # The 1.6 GHz grade, with the echo wait (release 1.2's rules). At 100 MHz the 16-cycle count
+    # (10.0 ns) is one fabric period, so the withdrawn request can still be in the fabric side's
+    # first synchronizer flop when the echo has read low twice, and the settle wait's check fails,
+    # with or without skew. The fabric side then joins it to the new request, and with that
+    # check off the clear check and the liveness property hold.
+    ("flush_echo_1200mhz_link1600", FLUSH, {**GRADE_1200MHZ, **ECHO}, "pass"),
+    ("flush_echo_300mhz_link1600", FLUSH, {**GRADE_300MHZ, **ECHO}, "pass"),
+    ("flush_echo_200mhz_link1600", FLUSH, {**GRADE_200MHZ, **ECHO}, "pass"),
+    ("flush_echo_150mhz_link1600", FLUSH, {**GRADE_150MHZ, **ECHO}, "pass"),
+    ("flush_echo_100mhz_link1600", FLUSH, {**GRADE_100MHZ, **ECHO}, "pass"),
+    ("flush_echo_100mhz_clear_link1600", FLUSH, {**GRADE_100MHZ, **ECHO, **NO_SETTLE_CHECK}, "pass"),
+    # The grade with the released rules. The 16-cycle count is two fabric periods at 200 MHz
+    # (at 1.5 GHz it is 10.7 ns against 10 ns), so they fail there too, down to the clear.
+    ("flush_design_link1600", FLUSH, GRADE_1200MHZ, "pass"),
+    ("flush_design_300mhz_link1600", FLUSH, GRADE_300MHZ, "pass"),
+    ("flush_design_200mhz_link1600", FLUSH, GRADE_200MHZ,
+     "request after the settle wait with an acknowledge of an earlier request possible"),
+    ("flush_design_200mhz_clear_link1600", FLUSH, {**GRADE_200MHZ, **NO_SETTLE_CHECK}, UNDRAINED),
+    ("flush_design_150mhz_link1600", FLUSH, GRADE_150MHZ,
+     "request after the settle wait with an acknowledge of an earlier request possible"),
+    ("flush_design_150mhz_clear_link1600", FLUSH, {**GRADE_150MHZ, **NO_SETTLE_CHECK}, UNDRAINED),
+    ("flush_design_100mhz_link1600", FLUSH, {**GRADE_100MHZ, **NO_SETTLE_CHECK}, UNDRAINED),
+    ("flush_design_100mhz_hang_link1600", FLUSH, {**GRADE_100MHZ, **STOP_AT_HANG}, DRAIN_HANG),
+    # the grade with the echo wait on one link cycle
+    ("flush_echo_one_cycle_1200mhz_link1600", FLUSH, {**GRADE_1200MHZ, **ECHO_ONE_CYCLE}, "pass"),
+    ("flush_echo_one_cycle_150mhz_link1600", FLUSH, {**GRADE_150MHZ, **ECHO_ONE_CYCLE, **NO_SETTLE_CHECK},
+     UNDRAINED),
+    ("flush_echo_one_cycle_100mhz_link1600", FLUSH, {**GRADE_100MHZ, **ECHO_ONE_CYCLE, **NO_SETTLE_CHECK},
      UNDRAINED),
 ]
 

@@ -10,10 +10,12 @@
 --
 -- Abstractions, and why:
 --   Time runs in ticks of 1/6 ns, so the link clock (1.5 GHz) has an edge every
---   LINK_PERIOD = 4 ticks and the fabric clock one every FAB_PERIOD ticks (5 for 1.2 GHz,
---   20 for 300 MHz, 30 for 200 MHz, 40 for 150 MHz, 48 for 125 MHz, 60 for 100 MHz). Any
---   event may wait a whole number of link periods, so PHASES start phases of the fabric
---   clock cover every phase: one at 1.2 GHz, two at 200 MHz and four at the other clocks.
+--   LINK_PERIOD = 4 ticks, or of 1/4.8 ns (208.3 ps) for the 1.6 GHz grade, 3 ticks a link
+--   period. The fabric clock has one every FAB_PERIOD ticks (5 or 4 for 1.2 GHz, 20 or 16
+--   for 300 MHz, 30 or 24 for 200 MHz, 40 or 32 for 150 MHz, 48 for 125 MHz at 1.5 GHz
+--   only, 60 or 48 for 100 MHz), and the edges repeat every HYPER ticks. Any event may wait
+--   a whole number of link periods, so PHASES start phases of the fabric clock, the greatest
+--   common divisor of the two periods, cover every phase.
 --   The clocks are asynchronous, so a synchronizer flop that samples within one tick of a
 --   change of its input may take either value, and with SKEW the bits of one synchronizer
 --   resolve on their own.
