@@ -14,23 +14,44 @@ import sys
 import tarfile
 import io
 from concurrent.futures import ThreadPoolExecutor
+from decimal import Decimal, ROUND_HALF_UP
+from fractions import Fraction
 
 TESTS = ["reset_overlap_slow", "reset_withdraw_slow"]
 PERIODS_NS = ["10", "8", "6.667", "3.333"]
-LINK_PERIOD_NS = "0.6666"
 CELL_MODELS = ["tb/cells/ao22x1.sv", "tb/cells/icgx1.sv", "tb/macros/fakeregfile_128x64.sv",
                "tb/macros/fakeregfile_64x64.sv"]
 RUN_TIMEOUT_S = 900
-# Edge-aligned runs of reset_withdraw_slow. In simulation the link clock's half period is 0.333 ns
-# (0.666 ns a period). The bench aligns a rising fabric edge with a rising link edge and times the
-# later edges from it, so a fabric period of p/q link periods puts every q-th rising fabric edge on
-# a rising link edge for the whole run: 10 (6.66 ns, 150.2 MHz), 9.75 (6.4935 ns, 154.0 MHz), 9.5
-# (6.327 ns, 158.1 MHz), 28/3 (6.216 ns, 160.9 MHz), 9.25 (6.1605 ns, 162.3 MHz) and 9 (5.994 ns,
-# 166.8 MHz). PHASE 0 puts those edges on the link edge, 0.001 one picosecond after it and 0.665
-# one picosecond before the next.
-ALIGNED_PERIODS_NS = ["6.66", "6.4935", "6.327", "6.216", "6.1605", "5.994"]
-ALIGNED_PHASES_NS = ["0", "0.001", "0.665"]
-ALIGNED = [f"{period}:{phase}" for period in ALIGNED_PERIODS_NS for phase in ALIGNED_PHASES_NS]
+# Edge-aligned runs of reset_withdraw_slow. The simulator rounds the link clock's half period to
+# 1 ps, half a picosecond up, so the 625 ps link clock runs at 626 ps (0.313 ns a half period) and
+# the 666.6 ps one at 666 ps. The bench aligns a rising fabric edge with a rising link edge and
+# times the later edges from it, so a fabric period of p/q simulated link periods puts every q-th
+# rising fabric edge on a rising link edge for the whole run. The ratios 10, 9.75, 9.5, 28/3, 9.25
+# and 9 give 150 to 167 MHz at 666 ps, where the released rule can hang with aligned edges (design
+# review, row T1). The settle count behind that hang is in link cycles, so the ratios stay and the
+# fabric clocks move with the link. At 626 ps they are 6.26 ns (159.7 MHz), 6.1035 (163.8), 5.947
+# (168.2), 5.8427 (171.2, written with nine decimals so that every third edge stays on the link
+# edge), 5.7905 (172.7) and 5.634 (177.5). PHASE 0 puts those edges on the link edge, 0.001 one
+# picosecond after it, and 0.625 (0.665 at 666 ps) one picosecond before the next.
+ALIGNED_RATIOS = [Fraction(10), Fraction(39, 4), Fraction(19, 2), Fraction(28, 3), Fraction(37, 4), Fraction(9)]
+
+
+def simulated_link_ps(period_ns):
+    """The link period in whole ps as the bench runs it, twice its half period rounded to 1 ps."""
+    half = (Decimal(str(period_ns)) * 500).quantize(Decimal(1), rounding=ROUND_HALF_UP)
+    return 2 * int(half)
+
+
+def ns_text(picoseconds):
+    """A time in ns with at most nine decimals, for a plusarg and a log name."""
+    return f"{float(picoseconds) / 1000:.9f}".rstrip("0").rstrip(".")
+
+
+def aligned_default(period_ns):
+    link_ps = simulated_link_ps(period_ns)
+    periods = [ns_text(ratio * link_ps) for ratio in ALIGNED_RATIOS]
+    phases = ["0", ns_text(1), ns_text(link_ps - 1)]
+    return ",".join(f"{period}:{phase}" for period in periods for phase in phases)
 
 
 def export_rtl(revision, folder):
@@ -54,16 +75,18 @@ def build(design, rtl_dir, out, jobs):
     return os.path.join(out, "obj", "bench")
 
 
-def run(binary, log_dir, test, period, seed, phase=None):
+def run(binary, log_dir, link_period, test, period, seed, phase=None):
     """One run. A phase puts each rising fabric edge that long after a rising link edge."""
     aligned = "" if phase is None else f"_phase{phase}"
     log = os.path.join(log_dir, f"{test}_{period}ns{aligned}_seed{seed}.log")
     command = [binary, f"+verilator+seed+{seed}", f"+test={test}", f"+seed={seed}", f"+slow_fab_ns={period}",
-               "+withdraw_first=0", "+verilator+rand+reset+2", f"+period_ns={LINK_PERIOD_NS}"]
+               "+withdraw_first=0", "+verilator+rand+reset+2", f"+period_ns={link_period}"]
     if phase is not None:
         command += [f"+fab_align_ns={phase}"]
     try:
         with open(log, "w") as stream:
+            stream.write("command: " + " ".join(command) + "\n")
+            stream.flush()
             status = subprocess.call(command, stdout=stream, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT_S)
     except subprocess.TimeoutExpired:
         return test, period, seed, "error", f"no end within {RUN_TIMEOUT_S} s"
@@ -92,23 +115,29 @@ def aligned_runs(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", default=".", help="folder with the bench, design.json and rtl/ (the ECO's patched copy)")
+    parser.add_argument("--design", help="design description to run, whose first clock is the link clock "
+                                         "(default: design.json of the source)")
     parser.add_argument("--rtl", help="git revision of the project whose rtl/ is swept (default: the source's rtl/)")
     parser.add_argument("--out", default="build/withdraw_sweep", help="build and log folder")
     parser.add_argument("--jobs", type=int, default=4, help="build threads and runs at a time")
     parser.add_argument("--seeds", type=int, default=6, help="seeds 1 to N")
     parser.add_argument("--aligned-seeds", type=int, default=2, help="seeds 1 to N of the edge-aligned runs")
     parser.add_argument("--periods", default=",".join(PERIODS_NS), help="fabric clock periods in ns")
-    parser.add_argument("--aligned", default=",".join(ALIGNED),
+    parser.add_argument("--aligned",
                         help="PERIOD:PHASE pairs in ns for reset_withdraw_slow with each rising fabric edge PHASE "
-                             "after a rising link edge (empty for none)")
+                             "after a rising link edge (empty for none; default: derived from the link period)")
     args = parser.parse_args()
 
     name = args.rtl if args.rtl else "source"
     out = os.path.abspath(os.path.join(args.out, re.sub(r"[^\w.-]", "_", name)))
     os.makedirs(os.path.join(out, "logs"), exist_ok=True)
     rtl_dir = export_rtl(args.rtl, out) if args.rtl else "rtl"
-    with open(os.path.join(args.source, "design.json")) as stream:
+    with open(args.design or os.path.join(args.source, "design.json")) as stream:
         design = json.load(stream)
+    link = design["clocks"][0]
+    if link["port"] != "clk_link":
+        raise SystemExit(f"withdraw_sweep: the first clock of the design description is {link['port']}, not clk_link")
+    link_period = f"{link['period_ns']:g}"
     # The ECO's copy names its files from the project's root; the build runs inside the copy
     prefix = os.path.normpath(args.source) + os.sep
     for key, listing in (("files", design["files"]), ("bench", design["bench"]["files"])):
@@ -124,15 +153,17 @@ def main():
     binary = build(design, rtl_dir, out, args.jobs)
 
     periods = [period for period in args.periods.split(",") if period]
-    aligned = aligned_runs(args.aligned)
+    aligned = aligned_runs(aligned_default(link["period_ns"]) if args.aligned is None else args.aligned)
     jobs = [(test, period, seed, None) for period in periods for test in TESTS for seed in range(1, args.seeds + 1)]
     jobs += [("reset_withdraw_slow", period, seed, phase) for period, phase in aligned
              for seed in range(1, args.aligned_seeds + 1)]
     with ThreadPoolExecutor(args.jobs) as pool:
-        results = list(pool.map(lambda job: (job[3],) + run(binary, os.path.join(out, "logs"), *job), jobs))
+        results = list(pool.map(lambda job: (job[3],) + run(binary, os.path.join(out, "logs"), link_period, *job),
+                                jobs))
 
     # Summary by fabric clock and test
-    report = [f"RTL {name}, seeds 1 to {args.seeds} (edge-aligned runs 1 to {args.aligned_seeds}), +withdraw_first=0"]
+    report = [f"RTL {name}, seeds 1 to {args.seeds} (edge-aligned runs 1 to {args.aligned_seeds}), +withdraw_first=0, "
+              f"+period_ns={link_period} (link clock {simulated_link_ps(link['period_ns'])} ps in simulation)"]
     groups = [(test, period, None) for period in periods for test in TESTS]
     groups += [("reset_withdraw_slow", period, phase) for period, phase in aligned]
     for test, period, phase in groups:
