@@ -173,3 +173,12 @@ WITHDRAW_JOBS ?= 4
 feco_withdraw_sweep: $(FECO_SOURCE)/sources.sha256
 	$(PYTHON) scripts/withdraw_sweep.py --source $(FECO_SOURCE) --out $(FECO)/withdraw_sweep --jobs $(WITHDRAW_JOBS) \
 	  $(if $(WITHDRAW_RTL),--rtl $(WITHDRAW_RTL))
+
+# The same sweeps with the 1.6 GHz grade's design description (flow/grade.mk), so that every run
+# gets its 625 ps link period and the edge-aligned periods follow that period. The grade's rules
+# are read after this file, so the description is made by a call and not named as a prerequisite.
+.PHONY: grade_withdraw_sweep
+grade_withdraw_sweep: $(FECO_SOURCE)/sources.sha256
+	$(MAKE) --no-print-directory grade_design
+	$(PYTHON) scripts/withdraw_sweep.py --source $(FECO_SOURCE) --design $(GRADE_DESIGN) \
+	  --out $(GRADE_BUILD)/withdraw_sweep --jobs $(WITHDRAW_JOBS) $(if $(WITHDRAW_RTL),--rtl $(WITHDRAW_RTL))
