@@ -91,6 +91,8 @@ def run(binary, log_dir, link_period, test, period, seed, phase=None):
     except subprocess.TimeoutExpired:
         return test, period, seed, "error", f"no end within {RUN_TIMEOUT_S} s"
     lines = open(log, errors="replace").read().splitlines()
+    if not any(line.endswith(f"] clk_link period {float(link_period):.4f} ns") for line in lines):
+        return test, period, seed, "error", f"the bench did not report +period_ns={link_period}"
     failures = [line for line in lines if line.startswith("BENCH FAIL")]
     if failures:
         step = re.search(r"BENCH FAIL (second rst_link_n \d+ link cycles|rst_link_n [\d.]+ ns after rst_fab_n)",
