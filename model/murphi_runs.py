@@ -136,9 +136,9 @@ RUNS = [
      UNDRAINED),
     # The 1.6 GHz grade, with the echo wait (release 1.2's rules). At 100 MHz the 16-cycle count
     # (10.0 ns) is one fabric period, so the withdrawn request can still be in the fabric side's
-    # first synchronizer flop when the echo has read low twice, and the settle wait's check fails,
-    # with or without skew. The fabric side then joins it to the new request, and with that
-    # check off the clear check and the liveness property hold.
+    # first synchronizer flop when the echo has read low twice. The settle wait's check then
+    # fails, with or without skew, and this run is a listed miss. With that check off, the clear
+    # check and the liveness property hold.
     ("flush_echo_1200mhz_link1600", FLUSH, {**GRADE_1200MHZ, **ECHO}, "pass"),
     ("flush_echo_300mhz_link1600", FLUSH, {**GRADE_300MHZ, **ECHO}, "pass"),
     ("flush_echo_200mhz_link1600", FLUSH, {**GRADE_200MHZ, **ECHO}, "pass"),
