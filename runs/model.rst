@@ -171,3 +171,91 @@ also fail the liveness check (194,896 states, 82 s), which is not a ``make model
 The model still has no data path, so a clear that breaks the rule but ends with both sides up is
 not shown to lose or duplicate a transfer. The echo wait is not in the RTL, and the interface's
 text on the settle wait is unchanged.
+
+Run model-3: the 1.6 GHz grade's clock ratios
+----------------------------------------------
+
+The 1.6 GHz grade runs the link clock at 625 ps against the same fabric clocks, so the flush model
+now also runs in ticks of 1/4.8 ns (208.3 ps), with the link clock every 3 ticks and the fabric
+clock every 4, 16, 24, 32 or 48 ticks (1.2 GHz, 300, 200, 150 and 100 MHz). 125 MHz is 38.4 ticks
+and has no run at the grade. ``model/murphi_runs.py`` now derives HYPER as the least common multiple
+of the two periods and PHASES as their greatest common divisor, which gives the hand-counted values
+of the 1.5 GHz runs, and those 41 models are unchanged apart from the header comment (commit
+69a6c89). Each new run has the suffix ``_link1600`` (commit c95fb13).
+
+Run model-3 is ``make model MODEL_JOBS=4`` on commit c95fb13 (7 min 4 s, four runs at a time, one
+thread each), with ``python3 -m pytest -q model/tests`` before it (61 passed). Of the 58 runs, 57
+gave their expected result and one did not, so ``make model`` exits 1. Every run of the 1.5 GHz
+set gave its expected result. The new runs:
+
+======================================  =====================================================  =========  =======
+run                                     result                                                 states     time
+======================================  =====================================================  =========  =======
+flush_echo_1200mhz_link1600             no error                                               35,431     8.1 s
+flush_echo_300mhz_link1600              no error                                               72,561     22 s
+flush_echo_200mhz_link1600              no error                                               113,429    42 s
+flush_echo_150mhz_link1600              no error                                               156,995    75 s
+flush_echo_100mhz_link1600              **miss**: request after the settle wait with an        29,572     0.5 s
+                                        acknowledge of an earlier request possible
+flush_echo_100mhz_clear_link1600        no error (settle-wait check off)                       248,391    174 s
+flush_design_link1600                   no error                                               24,006     5.0 s
+flush_design_300mhz_link1600            no error                                               61,834     18 s
+flush_design_200mhz_link1600            request after the settle wait with an old acknowledge  29,229     0.5 s
+                                        possible
+flush_design_200mhz_clear_link1600      clear for a request not drained for                    30,136     0.5 s
+flush_design_150mhz_link1600            request after the settle wait with an old acknowledge  15,192     0.2 s
+                                        possible
+flush_design_150mhz_clear_link1600      clear for a request not drained for                    40,659     0.7 s
+flush_design_100mhz_link1600            clear for a request not drained for                    79,194     1.4 s
+flush_design_100mhz_hang_link1600       fabric side waits in FLUSH_DRAIN with the link up      128,186    2.0 s
+flush_echo_one_cycle_1200mhz_link1600   no error                                               35,431     7.9 s
+flush_echo_one_cycle_150mhz_link1600    clear for a request not drained for                    46,670     0.8 s
+flush_echo_one_cycle_100mhz_link1600    clear for a request not drained for                    85,578     1.4 s
+======================================  =====================================================  =========  =======
+
+Every run stays under five minutes. The longest of the whole set is still flush_echo_100mhz
+(197 s).
+
+Release 1.2's rules (the echo wait) find no error at 1.2 GHz, 300, 200 and 150 MHz. At 100 MHz the
+settle wait's own check fails, and this run stays in as a miss with its expected result of no
+error. The 16-cycle count is 10.0 ns at 625 ps, exactly one 100 MHz period, against 10.7 ns at
+1.5 GHz. The withdrawn request can then still sit in the fabric side's first synchronizer flop
+when the echo has read low on two link cycles. The trace, with ``rst_fab_n`` held throughout:
+
+=========  ================================================================================
+ns         event
+=========  ================================================================================
+10.000     the settle count has reached 16, and ``link_ctrl`` raises request 1
+10.417     a fabric edge takes it into the first flop of the fabric side's synchronizer
+10.625     ``rst_link_n`` asserted, request 1 withdrawn on that link edge
+11.250     ``rst_link_n`` ends after its minimum of 2 cycles, and the settle count starts again
+           at 11.875
+20.417     the next fabric edge moves request 1 into ``fab_link_req`` (``fab_req_seen``)
+20.625     the echo bit samples within a tick of that change and keeps its low value
+21.875     with the count at 16 and the echo and the acknowledge low on two cycles, request 2
+           is raised while ``fab_link_req`` is still high
+=========  ================================================================================
+
+In the model this early request does no harm. With the settle-wait check off
+(flush_echo_100mhz_clear_link1600), the clear check and the liveness property hold, so
+``link_ctrl`` still clears only for a request that was drained for, and both sides come up. In
+the trace above ``fab_link_req`` holds the withdrawn request for one fabric cycle, and the fabric
+side acknowledges only a request that it sees on two fabric edges in a row. The failure needs the
+echo bit to resolve late but no skew between bits. The same run with SKEW off fails the same way
+(29,572 states, 0.6 s), and with both checks off the liveness property holds (248,391 states,
+177 s). These two runs were made outside ``make model``, with overrides given to the run function
+of ``model/murphi_runs.py`` by a scratch script. At 1.5 GHz the count (10.7 ns) is longer than
+the fabric period, and flush_echo_100mhz finds no error. At the grade and 100 MHz, the echo wait
+therefore loses the property that the specification states for it at all six clocks, that the
+settle wait's own check holds as well. The specification is not changed by this run.
+
+The released rules fail at the grade down to 200 MHz, where at 1.5 GHz they pass. Two 200 MHz
+periods (10.0 ns) equal the 16-cycle count at 625 ps, so the acknowledge of a withdrawn request can
+arrive after the count ends, and the link side then clears for a request that was not drained for.
+With both checks off the liveness property holds at 200 MHz (106,350 states, 40 s, outside
+``make model``). At 150 and 100 MHz the released rules and the one-cycle echo wait fail as they do
+at 1.5 GHz.
+
+Not run: 125 MHz at the grade, and the link protocol and ``id_remap`` models, which have no clock
+ratio. The counterexamples of the new runs are not written to ``tests/cases`` and have no bench
+replay.

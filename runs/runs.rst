@@ -770,3 +770,13 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Sign-off <signoff.rst>`_
+   * - model-3
+     - c95fb13
+     - make model with the flush model at the 1.6 GHz grade's clock ratios: 57 of 58 runs as expected; the echo wait at 100 MHz fails the settle wait's check (listed miss), its clear check and liveness hold; the released rules fail down to 200 MHz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Protocol models <model.rst>`_
