@@ -780,3 +780,13 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Protocol models <model.rst>`_
+   * - withdraw-4
+     - c1f7e43, RTL of 50e2906
+     - the withdraw sweep at the grade's 625 ps link clock with aligned periods derived from it: patched RTL passes every run, released RTL fails at 100 and 125 MHz and in 3 of 6 seeds at 150 MHz; the 666.6 ps sweep unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
