@@ -8,6 +8,7 @@ so that the same trace comes out every time.
 
 import argparse
 import concurrent.futures
+import math
 import pathlib
 import re
 import subprocess
@@ -19,12 +20,30 @@ LINK = ROOT / "murphi" / "link_protocol.m"
 REMAP = ROOT / "murphi" / "id_remap.m"
 FLUSH = ROOT / "murphi" / "flush_handshake.m"
 
-# fabric clocks other than 1.2 GHz, in ticks of 1/6 ns
-FAB_300MHZ = {"FAB_PERIOD": 20, "HYPER": 20, "PHASES": 4}
-FAB_200MHZ = {"FAB_PERIOD": 30, "HYPER": 60, "PHASES": 2}
-FAB_150MHZ = {"FAB_PERIOD": 40, "HYPER": 40, "PHASES": 4}
-FAB_125MHZ = {"FAB_PERIOD": 48, "HYPER": 48, "PHASES": 4}
-FAB_100MHZ = {"FAB_PERIOD": 60, "HYPER": 60, "PHASES": 4}
+
+def clocks(link_period, fab_period):
+    """Clock constants in ticks. The edges repeat after the least common multiple of the periods,
+    and the fabric edges fall on every offset from the link edges that is a multiple of the
+    greatest common divisor, so that many start phases cover every phase relation."""
+    return {"LINK_PERIOD": link_period, "FAB_PERIOD": fab_period,
+            "HYPER": math.lcm(link_period, fab_period), "PHASES": math.gcd(link_period, fab_period)}
+
+
+# fabric clocks other than 1.2 GHz, link clock at 1.5 GHz, in ticks of 1/6 ns
+FAB_300MHZ = clocks(4, 20)
+FAB_200MHZ = clocks(4, 30)
+FAB_150MHZ = clocks(4, 40)
+FAB_125MHZ = clocks(4, 48)
+FAB_100MHZ = clocks(4, 60)
+
+# The 1.6 GHz grade, in ticks of 1/4.8 ns (208.3 ps): the link clock every 3 ticks. 125 MHz
+# (38.4 ticks) falls between ticks and has no run.
+GRADE_1200MHZ = clocks(3, 4)
+GRADE_300MHZ = clocks(3, 16)
+GRADE_200MHZ = clocks(3, 24)
+GRADE_150MHZ = clocks(3, 32)
+GRADE_100MHZ = clocks(3, 48)
+
 NO_SKEW = {"SKEW": "false"}
 NO_SETTLE_CHECK = {"SETTLE_CHECK": "false"}
 NO_CHECKS = {"SETTLE_CHECK": "false", "CLEAR_CHECK": "false"}
@@ -114,6 +133,35 @@ RUNS = [
     ("flush_echo_one_cycle_125mhz", FLUSH, {**FAB_125MHZ, **ECHO_ONE_CYCLE, **NO_SETTLE_CHECK},
      UNDRAINED),
     ("flush_echo_one_cycle_100mhz", FLUSH, {**FAB_100MHZ, **ECHO_ONE_CYCLE, **NO_SETTLE_CHECK},
+     UNDRAINED),
+    # The 1.6 GHz grade, with the echo wait (release 1.2's rules). At 100 MHz the 16-cycle count
+    # (10.0 ns) is one fabric period, so the withdrawn request can still be in the fabric side's
+    # first synchronizer flop when the echo has read low twice. The settle wait's check then
+    # fails, with or without skew, and this run is a listed miss. With that check off, the clear
+    # check and the liveness property hold.
+    ("flush_echo_1200mhz_link1600", FLUSH, {**GRADE_1200MHZ, **ECHO}, "pass"),
+    ("flush_echo_300mhz_link1600", FLUSH, {**GRADE_300MHZ, **ECHO}, "pass"),
+    ("flush_echo_200mhz_link1600", FLUSH, {**GRADE_200MHZ, **ECHO}, "pass"),
+    ("flush_echo_150mhz_link1600", FLUSH, {**GRADE_150MHZ, **ECHO}, "pass"),
+    ("flush_echo_100mhz_link1600", FLUSH, {**GRADE_100MHZ, **ECHO}, "pass"),
+    ("flush_echo_100mhz_clear_link1600", FLUSH, {**GRADE_100MHZ, **ECHO, **NO_SETTLE_CHECK}, "pass"),
+    # The grade with the released rules. The 16-cycle count is two fabric periods at 200 MHz
+    # (at 1.5 GHz it is 10.7 ns against 10 ns), so they fail there too, down to the clear.
+    ("flush_design_link1600", FLUSH, GRADE_1200MHZ, "pass"),
+    ("flush_design_300mhz_link1600", FLUSH, GRADE_300MHZ, "pass"),
+    ("flush_design_200mhz_link1600", FLUSH, GRADE_200MHZ,
+     "request after the settle wait with an acknowledge of an earlier request possible"),
+    ("flush_design_200mhz_clear_link1600", FLUSH, {**GRADE_200MHZ, **NO_SETTLE_CHECK}, UNDRAINED),
+    ("flush_design_150mhz_link1600", FLUSH, GRADE_150MHZ,
+     "request after the settle wait with an acknowledge of an earlier request possible"),
+    ("flush_design_150mhz_clear_link1600", FLUSH, {**GRADE_150MHZ, **NO_SETTLE_CHECK}, UNDRAINED),
+    ("flush_design_100mhz_link1600", FLUSH, {**GRADE_100MHZ, **NO_SETTLE_CHECK}, UNDRAINED),
+    ("flush_design_100mhz_hang_link1600", FLUSH, {**GRADE_100MHZ, **STOP_AT_HANG}, DRAIN_HANG),
+    # the grade with the echo wait on one link cycle
+    ("flush_echo_one_cycle_1200mhz_link1600", FLUSH, {**GRADE_1200MHZ, **ECHO_ONE_CYCLE}, "pass"),
+    ("flush_echo_one_cycle_150mhz_link1600", FLUSH, {**GRADE_150MHZ, **ECHO_ONE_CYCLE, **NO_SETTLE_CHECK},
+     UNDRAINED),
+    ("flush_echo_one_cycle_100mhz_link1600", FLUSH, {**GRADE_100MHZ, **ECHO_ONE_CYCLE, **NO_SETTLE_CHECK},
      UNDRAINED),
 ]
 

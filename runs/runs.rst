@@ -770,3 +770,23 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Sign-off <signoff.rst>`_
+   * - model-3
+     - c95fb13
+     - make model with the flush model at the 1.6 GHz grade's clock ratios: 57 of 58 runs as expected; the echo wait at 100 MHz fails the settle wait's check (listed miss), its clear check and liveness hold; the released rules fail down to 200 MHz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Protocol models <model.rst>`_
+   * - withdraw-4
+     - c1f7e43, RTL of 50e2906
+     - the withdraw sweep at the grade's 625 ps link clock with aligned periods derived from it: patched RTL passes every run, released RTL fails at 100 and 125 MHz and in 3 of 6 seeds at 150 MHz; the 666.6 ps sweep unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench <bench.rst>`_
