@@ -7,7 +7,8 @@ MODEL_THREADS ?= 1
 .PHONY: model model-cases model-test
 
 model:
-	python3 model/murphi_runs.py --build $(MODEL_BUILD) --jobs $(MODEL_JOBS) --threads $(MODEL_THREADS)
+	python3 model/murphi_runs.py --build $(MODEL_BUILD) --jobs $(MODEL_JOBS) --threads $(MODEL_THREADS) \
+	  --pending signoff/pending
 
 # counterexamples kept in tests/cases
 model-cases:

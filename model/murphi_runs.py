@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Run the Murphi models under rumur, in the design configuration and with each rule switched off.
 
-A run expected to pass that fails is a miss of the design or the model, and the script exits 1.
+A run expected to pass that fails is a miss of the design or the model, and the script exits 1
+unless the open items (--pending) list it under model_NAME. A listed run that comes out as
+expected is an error too, since its row must go.
 With --cases, the counterexamples of the runs in CASES are written there, found by one thread
 so that the same trace comes out every time.
 """
@@ -253,6 +255,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="runs at a time")
     parser.add_argument("--cases", help="folder for the counterexamples of the runs in CASES")
     parser.add_argument("--limit", type=int, default=600, help="seconds per run")
+    parser.add_argument("--pending", help="open items file; a miss listed there as model_NAME is reported, not failed")
     parser.add_argument("names", nargs="*", help="runs to do, all by default")
     args = parser.parse_args()
 
@@ -267,6 +270,17 @@ def main():
         cases = pathlib.Path(args.cases)
         selected = [r for r in selected if r[0] in CASES]
 
+    listed = set()
+    if args.pending:
+        with open(args.pending) as handle:
+            for line in handle:
+                line = line.strip()
+                if line and not line.startswith("#") and line.split()[0].startswith("model_"):
+                    listed.add(line.split()[0][len("model_"):])
+        unknown = listed - {entry[0] for entry in RUNS}
+        if unknown:
+            raise SystemExit(f"{args.pending} lists runs that do not exist: {sorted(unknown)}")
+
     # The liveness check runs on one thread whatever --threads says, so runs go in parallel.
     failures = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -274,6 +288,13 @@ def main():
                    for entry in selected]
         for future in concurrent.futures.as_completed(futures):
             ok, line = future.result()
+            name = line.split(":", 1)[0]
+            if name in listed and not ok:
+                line += f" (listed as model_{name} in {args.pending})"
+                ok = True
+            elif name in listed:
+                line += f", but listed as model_{name} in {args.pending}: remove the row"
+                ok = False
             print(line, flush=True)
             failures += not ok
     sys.exit(1 if failures else 0)
