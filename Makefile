@@ -64,7 +64,7 @@ include flow/grade.mk
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan scan_swap pdn global_place stitch place cts global_route route eco eco_shift final gds
 all: gds picture handoff
-.PHONY: picture picture_placed picture_glance timing routed_timing schedule_slack check_floorplan check_routed clean
+.PHONY: picture picture_placed picture_glance timing routed_timing schedule_slack correlation check_floorplan check_routed clean
 synth: $(SYNTH_DIR)/d2d_bridge.v
 floorplan: $(FLOORPLAN_DIR)/d2d_bridge.def
 scan_swap: $(SCAN_DIR)/d2d_bridge.def
@@ -115,8 +115,15 @@ $(GROUTE_DIR)/d2d_bridge.def: $(call content,$(CTS_DIR)/d2d_bridge.def flow/glob
 $(ROUTE_DIR)/d2d_bridge.def: $(call content,$(GROUTE_DIR)/d2d_bridge.def flow/detail_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/detail_route.tcl,$(ROUTE_DIR),$(LAYOUT_ENV) IN_DB=$(GROUTE_DIR)/d2d_bridge.odb)
 
-$(ECO_DIR)/d2d_bridge.def: $(call content,$(ROUTE_DIR)/d2d_bridge.def flow/eco.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
-	$(call run_layout,flow/eco.tcl,$(ECO_DIR),$(LAYOUT_ENV) IN_DB=$(ROUTE_DIR)/d2d_bridge.odb)
+# ECO_EXTRACTION = openroad gives the ECO stage the sign-off's extraction of the routed block
+ECO_EXTRACTION ?= router
+ECO_SPEF := $(if $(filter openroad,$(ECO_EXTRACTION)),$(ROUTE_DIR)/extracted/d2d_bridge.spef)
+
+$(ROUTE_DIR)/extracted/d2d_bridge.spef: $(call content,$(ROUTE_DIR)/d2d_bridge.def flow/extract.tcl flow/settings.tcl)
+	$(call run_extraction,$(ROUTE_DIR)/d2d_bridge.def,$@)
+
+$(ECO_DIR)/d2d_bridge.def: $(call content,$(ROUTE_DIR)/d2d_bridge.def flow/eco.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(ECO_SPEF))
+	$(call run_layout,flow/eco.tcl,$(ECO_DIR),$(LAYOUT_ENV) IN_DB=$(ROUTE_DIR)/d2d_bridge.odb $(if $(ECO_SPEF),ECO_SPEF=$(ECO_SPEF)))
 
 $(SHIFT_DIR)/d2d_bridge.def: $(call content,$(ECO_DIR)/d2d_bridge.def flow/eco_shift.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/eco_shift.tcl,$(SHIFT_DIR),$(LAYOUT_ENV) IN_DB=$(ECO_DIR)/d2d_bridge.odb)
@@ -134,6 +141,24 @@ $(FINAL_DIR)/d2d_bridge.gds: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/gd
 $(PLACE_DIR)/timing.rpt: $(call content,$(PLACE_DIR)/d2d_bridge.def flow/timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/timing.tcl,$(PLACE_DIR)/timing,$(LAYOUT_ENV) IN_DB=$(PLACE_DIR)/d2d_bridge.odb CLOCK_TREE_BUILT=0)
 	cp $(PLACE_DIR)/timing/timing.rpt $@
+
+# Worst slack by group of the routed block, on the router's extraction and on OpenROAD's (the
+# sign-off's), for setting the flow's timing against the sign-off's
+correlation: $(FINAL_DIR)/correlation/router.tsv $(FINAL_DIR)/correlation/openroad.tsv
+	paste $(FINAL_DIR)/correlation/router.tsv $(FINAL_DIR)/correlation/openroad.tsv | \
+	  awk -F'\t' 'NR > 2 && $$4 == "all" {print $$1, $$2, $$3, "router", $$5, "openroad", $$12}'
+
+$(FINAL_DIR)/correlation/extracted.spef: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/extract.tcl flow/settings.tcl)
+	$(call run_extraction,$(FINAL_DIR)/d2d_bridge.def,$@)
+
+$(FINAL_DIR)/correlation/router.tsv: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/timing_groups.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/timing_groups.tcl,$(FINAL_DIR)/correlation/router,$(LAYOUT_ENV) IN_DB=$(SHIFT_DIR)/d2d_bridge.odb \
+	  SPEF=$(FINAL_DIR)/d2d_bridge.spef GROUPS_OUT=$@)
+
+$(FINAL_DIR)/correlation/openroad.tsv: $(call content,$(FINAL_DIR)/correlation/extracted.spef flow/timing_groups.tcl \
+    $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/timing_groups.tcl,$(FINAL_DIR)/correlation/openroad,$(LAYOUT_ENV) IN_DB=$(SHIFT_DIR)/d2d_bridge.odb \
+	  SPEF=$(FINAL_DIR)/correlation/extracted.spef GROUPS_OUT=$@)
 
 # Slack on both sides of each skew schedule group, placed
 schedule_slack: $(PLACE_DIR)/schedule_slack.rpt
@@ -158,11 +183,16 @@ $(BUILD)/d2d_bridge_routed.png: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow
 # 9% more capacitance over the block (15% at the median net) on route-9, and hand-off timing then
 # missed the sign-off's shift setup by 11.9 ps
 $(HANDOFF_DIR)/d2d_bridge.spef: $(call content,$(HANDOFF_FINAL_DIR)/d2d_bridge.spef flow/extract.tcl flow/settings.tcl)
-	mkdir -p $(HANDOFF_DIR)/extract
-	env DEF=$(HANDOFF_FINAL_DIR)/d2d_bridge.def SPEF_OUT=$@ \
-	  openroad -threads $(THREADS) -no_splash -no_init -exit flow/extract.tcl > $(HANDOFF_DIR)/extract/extract.log 2>&1 \
-	  || (tail -20 $(HANDOFF_DIR)/extract/extract.log; exit 1)
-	grep '^extract:' $(HANDOFF_DIR)/extract/extract.log
+	$(call run_extraction,$(HANDOFF_FINAL_DIR)/d2d_bridge.def,$@)
+
+# OpenROAD's extraction of a routed DEF: the DEF, then the SPEF to write
+define run_extraction
+	mkdir -p $(dir $(2))extract
+	env DEF=$(1) SPEF_OUT=$(2) \
+	  openroad -threads $(THREADS) -no_splash -no_init -exit flow/extract.tcl > $(dir $(2))extract/extract.log 2>&1 \
+	  || (tail -20 $(dir $(2))extract/extract.log; exit 1)
+	grep '^extract:' $(dir $(2))extract/extract.log
+endef
 
 # The glance picture needs OpenROAD's window, drawn offscreen, for its display settings and heat map
 $(BUILD)/d2d_bridge_glance.png: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/picture_glance.tcl flow/settings.tcl)

@@ -12,17 +12,23 @@ proc worst_slack {kind} {
     return $worst
 }
 
-proc extracted_timing {out_dir name} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $out_dir/$name.spef
-    read_spef $out_dir/$name.spef
+proc extracted_timing {out_dir name {spef ""}} {
+    if {$spef eq ""} {
+        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+        write_spef $out_dir/$name.spef
+        set spef $out_dir/$name.spef
+    }
+    read_spef $spef
     set setup [worst_slack max]
     set hold [worst_slack min]
     puts [format "eco: %s, worst setup %.1f ps, worst hold %.1f ps" $name $setup $hold]
     return [list $setup $hold]
 }
 
-lassign [extracted_timing $out_dir before] setup hold
+# Where the stage is given the sign-off's extraction of its routed input, the repair reads that:
+# the router's own extraction reads 9% more capacitance (run corr-1)
+set input_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
+lassign [extracted_timing $out_dir before $input_spef] setup hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_before.rpt
 
 # One round always runs: it changes nothing where timing and limits are met, and the router

@@ -2,14 +2,16 @@
 #
 # The grade builds from the flush patch's copy of the sources (eco/eco.mk) in a build folder of its
 # own. Every stage of the Makefile runs again there with the grade's constraints, which name the
-# grade before they read the common ones, and with CLOCK_GRADE in the layout's environment.
+# grade before they read the common ones, and with CLOCK_GRADE in the layout's environment. Its ECO
+# stage repairs on OpenROAD's extraction of the routed block, the sign-off's, since the router's own
+# reads 9% more capacitance (run corr-1).
 
 GRADE := 1600
 GRADE_BUILD := build/d2d_bridge_$(GRADE)
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_SIGNOFF_DIR := build/signoff/d2d_bridge_$(GRADE)
 GRADE_CONFIG := signoff/d2d_bridge_$(GRADE).toml
-GRADE_VARS = BUILD=$(GRADE_BUILD) CLOCK_GRADE=$(GRADE) \
+GRADE_VARS = BUILD=$(GRADE_BUILD) CLOCK_GRADE=$(GRADE) ECO_EXTRACTION=openroad \
   SDC_FUNC=constraints/d2d_bridge_$(GRADE).func.sdc SDC_SHIFT=constraints/d2d_bridge_$(GRADE).shift.sdc \
   SDC_HANDOFF=constraints/d2d_bridge_$(GRADE).handoff.sdc SDC_HANDOFF_SHIFT=constraints/d2d_bridge_$(GRADE).handoff_shift.sdc \
   "RTL_FILES=$(FECO_RTL_FILES)" SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) IR_CONFIG=$(GRADE_CONFIG) \
