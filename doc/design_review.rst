@@ -7,7 +7,11 @@ R1 to R14 are the findings of the first review and rows S1 to S5 those of the
 second. Rows T1 to T4 come from a review of the change to the flush request
 for fabric clocks down to 100 MHz, whose reviewer had the requirements, the
 flush handshake section of the interface and the proposed change, and worked
-about 850,000 timed cases through a model of its own. Every fix is part of the specification and the interface. The last
+about 850,000 timed cases through a model of its own. Rows G1 to G11 belong to the 1.6 GHz grade.
+G1 to G5 were found while the grade was planned, G11 by the flush model at the grade's clock
+ratios, and G6 to G10 by a reviewer who had only the
+requirements, the plan's section on the grade, its locked limits and the specification's section on
+it, and worked its budgets and cases through before the first layout. Every fix is part of the specification and the interface. The last
 column names the testbench run of the verification plan, the model, or the
 layout step or project script that covers the row. A cell that reads "open"
 has no such run or script yet. Results of the runs are kept in the run records
@@ -198,3 +202,100 @@ and are not claimed here.
      - none
      - The specification counts 17. The argument does not depend on it.
      - flush_echo model runs
+   * - G1
+     - The sign-off sets the testbench's link period and the power workload
+       from the design description's first clock, so a description left at
+       0.6666 ns runs the grade's bench and power at 1.5 GHz beside
+       constraints at 625 ps.
+     - high
+     - The grade's description is written from the constraints' table of
+       clock periods and gives ``clk_link`` 0.625 ns. The project's own
+       simulations pass the description's period.
+     - the grade's sign-off bench log (``+period_ns=0.625``) and power
+       check; ``make grade_design``
+   * - G2
+     - The flush change's model never ran at the grade's clock ratios (4/3 at
+       1.2 GHz, 16 at 100 MHz), and the edge-aligned withdraw runs hard-code
+       a 0.6666 ns link period.
+     - medium
+     - The model runs at link 3 ticks against fabric 4, 16, 32 and 48 ticks.
+       The sweep takes the link period from the design description and
+       derives its aligned periods from it.
+     - ``make model``; ``make grade_withdraw_sweep``
+   * - G3
+     - The project's own drop solve reaches about 3.0% on the released grid
+       at 1.6 GHz.
+     - low
+     - Estimated at 3.01% on each rail before layout. The grade adds M5
+       straps over the two bands where the drop peaks.
+     - the grade's sign-off ir check; ``make check_ir`` on the grade
+   * - G4
+     - The flow's timing on release 1.1 read setup 12.7 ps worse than the
+       sign-off's, so the flow repairs paths that meet and cannot be trusted
+       near zero slack at 625 ps.
+     - medium
+     - The cause is traced and the flow's figures are set against the
+       sign-off's by group at each stage.
+     - correlation record in the run records
+   * - G5
+     - The README opened with the state of the latest release instead of the
+       design and ran to about 230 lines.
+     - low
+     - The README opens with the design, a picture and the targets with a
+       column for each grade, and keeps releases in a short table.
+     - README
+   * - G6
+     - A TX path has 625 - 235 - 20 = 370 ps, and with up to 380 ps of clock
+       insertion to the port registers nothing would be left if the budget
+       counted from the clock pin.
+     - high
+     - None needed. The budgets count from the mean clock arrival at the
+       port registers, as the sign-off times them and as release 1.1 was
+       signed off. The specification states it, and the integration notes
+       give the mean arrival that the chip adds at the PHY.
+     - the grade's sign-off slack check (port budgets); ``make
+       check_handoff`` on the grade
+   * - G7
+     - The locked limits allow 160,000 cells, while the machine fits about
+       110,000 synthesized cells in one level.
+     - medium
+     - None. The limit is a ceiling, not a target, and the grade synthesizes
+       to 75,022 cells, well inside both. The locked file is not changed.
+     - the grade's sign-off size check
+   * - G8
+     - The grid estimate scales release 1.1's netlist, already reads 3.01%,
+       and leaves out the grade's own SLVT share, sizing and hold buffers.
+       The added straps had no solve before layout.
+     - medium
+     - The grade's drop is solved on its own routed grid with its own
+       workload, by the sign-off and by the project's solve, before the
+       grade is judged.
+     - the grade's sign-off ir check; ``make check_ir`` on the grade
+   * - G9
+     - The reason given for the replay read offset named a slack of +60 ps
+       that matches neither side, so the derivation could not be followed.
+     - medium
+     - The reason gives both sides' slacks at the released and the new
+       offset, from the placed grade.
+     - ``make schedule_slack`` on the grade
+   * - G10
+     - Figures counted in link cycles shrink in time by 15/16, such as the
+       minimum length of ``rst_link_n`` and the 16-cycle settle wait.
+     - low
+     - The specification gives them in time for the grade. The reset
+       minimums count cycles of the reset's own clock only. The settle
+       wait's case is row G11.
+     - the grade's reset runs of the bench; the flush model at the grade's
+       ratios
+   * - G11
+     - At 625 ps and a 100 MHz fabric clock the 16-cycle settle wait lasts
+       one fabric period, and the flush model finds a new request raised
+       while the withdrawn one is still in the fabric side's first
+       synchronizer flop, which fails the settle wait's check.
+     - low
+     - None in the grade. The fabric side joins the two requests, and the
+       clear check and liveness hold without the settle check. Listed in the
+       open items.
+     - flush model runs ``flush_echo_100mhz_link1600`` and
+       ``flush_echo_100mhz_clear_link1600``; the grade's withdraw sweep at
+       100 MHz

@@ -1088,11 +1088,20 @@ and its stages do not change, so it stays at 8 cycles of logic, provided that
 every stage meets the shorter period.
 
 Figures given in link cycles keep their cycle counts and shrink in time by
-15/16. The minimum length of ``rst_link_n`` is 4 link cycles, 2.5 ns. The
-settle wait of the flush request is 16 link cycles, 10.0 ns or 12 fabric
-cycles at 1.2 GHz, and the echo wait of release 1.2 makes the handshake
-independent of it. ``REPLAY_TIMEOUT`` and the NAK loop count link cycles
-against a far die that runs the same link clock.
+15/16. The minimum length of ``rst_link_n`` is 4 link cycles, 2.5 ns.
+``REPLAY_TIMEOUT`` and the NAK loop count link cycles against a far die that
+runs the same link clock. The settle wait of the flush request is 16 link
+cycles, 10.0 ns, which is exactly one fabric period at 100 MHz. The flush
+model at the grade's clock ratios (link 3 ticks of 208.3 ps against fabric
+4, 16, 24, 32 and 48 ticks) passes release 1.2's rules at 1.2 GHz, 300, 200
+and 150 MHz. At 100 MHz the settle wait's own check fails: a withdrawn
+request can still be in the fabric side's first synchronizer flop when the
+echo has read low on two link cycles, so the fabric side sees the new request
+joined to the old one. The link side still clears only after a drain for the
+joined request, and both sides come up, because the clear check and the
+liveness property hold with the settle check off. The miss stays listed in
+the open items. The released rules without the echo wait fail at the grade
+down to 200 MHz, where at 1.5 GHz they held to 200 MHz.
 
 Each register file counts 3.2 mW in the static drop on top of its Liberty
 power. The replay bank runs both ports on ``clk_link`` and each crossing bank
