@@ -37,6 +37,29 @@ def grid(body, template, templates):
             for i, a in enumerate(first) for j, b in enumerate(second)}
 
 
+def interpolate(table, point):
+    """A table's value at a point inside its index ranges, bilinear, or None outside them."""
+    firsts = sorted({key[0] for key in table})
+    seconds = sorted({key[1] for key in table})
+
+    def bracket(axis, value):
+        if len(axis) == 1:
+            return (axis[0], axis[0], 0.0) if abs(value - axis[0]) < 1e-9 else None
+        if not axis[0] <= value <= axis[-1]:
+            return None
+        for low, high in zip(axis, axis[1:]):
+            if low <= value <= high:
+                return low, high, (value - low) / (high - low)
+        return None
+
+    first, second = bracket(firsts, point[0]), bracket(seconds, point[1])
+    if first is None or second is None:
+        return None
+    (a0, a1, u), (b0, b1, v) = first, second
+    return ((1 - u) * (1 - v) * table[(a0, b0)] + u * (1 - v) * table[(a1, b0)]
+            + (1 - u) * v * table[(a0, b1)] + u * v * table[(a1, b1)])
+
+
 def read(path):
     """Pins with their capacitances and arcs: {pin: {"caps": {...}, "arcs": {key: {table: points}}}}."""
     text = open(path).read()
@@ -102,6 +125,7 @@ def main():
     shared = {}
     listed = []
     arcs = 0
+    interpolated = [0]
     for pin in sorted(set(before) & set(after)):
         first, second = before[pin], after[pin]
         for key in sorted(set(first["caps"]) | set(second["caps"])):
@@ -123,12 +147,19 @@ def main():
                 # Points at the same index values; the first load point is the pin's own wire and
                 # moves with it, so where it differs the next points are compared
                 common = sorted(set(a) & set(b))
-                if not common:
-                    mismatch.append(f"{table} of {arc[0]} -> {pin} {arc[1]} has no point in common")
-                    continue
+                if common:
+                    deltas = [b[point] - a[point] for point in common]
+                else:
+                    # A new layout gives new index values, so the second table is read at the
+                    # first one's points that lie within its own ranges
+                    values = [(point, interpolate(b, point)) for point in sorted(a)]
+                    deltas = [value - a[point] for point, value in values if value is not None]
+                    interpolated[0] += 1
+                    if not deltas:
+                        mismatch.append(f"{table} of {arc[0]} -> {pin} {arc[1]} has no point in the other's range")
+                        continue
                 kind = f"{table} ({arc[1]})"
-                shared[kind] = shared.get(kind, 0) + len(common)
-                deltas = [b[point] - a[point] for point in common]
+                shared[kind] = shared.get(kind, 0) + len(deltas)
                 if args.list is not None and max(abs(d) for d in deltas) > args.list:
                     listed.append((max(deltas, key=abs), pin, f"{arc[0]} {arc[1]}", table))
                 for sign, delta in (("up", max(deltas)), ("down", min(deltas))):
@@ -136,9 +167,11 @@ def main():
                     if entry not in worst or (delta > worst[entry][0] if sign == "up" else delta < worst[entry][0]):
                         worst[entry] = (delta, pin, f"{arc[0]} {arc[1]}")
     print(f"compare_views: {len(set(before) & set(after))} pins and {arcs} arcs in both")
+    if interpolated[0]:
+        print(f"compare_views: {interpolated[0]} tables with other index values, read by bilinear interpolation")
     for key, sign in sorted(worst):
         delta, pin, arc = worst[(key, sign)]
-        points = f" over {shared[key]} common table points" if key in shared else ""
+        points = f" over {shared[key]} table points" if key in shared else ""
         word = "rise" if sign == "up" else "fall"
         print(f"compare_views: {key} largest {word} {delta:+.4g} at {pin} {arc}{points}".rstrip())
     for delta, pin, arc, table in sorted(listed, key=lambda item: (item[1], item[2], item[3])):
