@@ -219,11 +219,11 @@ define run_gds_merge
 endef
 
 # Continuous integration: bench checks, the flow through detailed routing with its checks, early
-# sign-off on the placement, the project's simulations on the routed netlist, equivalence and the
-# model tests. Each step is run, its result is written down, and the last line counts them.
+# sign-off on the placement, the project's simulations on the routed netlist, equivalence, the 1.6 GHz
+# grade's flow and equivalence, and the model tests. Each step is run, its result is written down, and the last line counts them.
 SIGNOFF := signoff run signoff/d2d_bridge.toml -j 8
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-bench ci-random ci-flow ci-early ci-sim ci-equivalence ci-model
+CI_STEPS := ci-bench ci-random ci-flow ci-early ci-sim ci-equivalence ci-grade ci-model
 
 .PHONY: ci $(CI_STEPS)
 # The model step uses a few cores for some minutes and reads no build, so it runs beside the others

@@ -59,3 +59,10 @@ grade_compare_views:
 
 grade_clean:
 	rm -rf $(GRADE_BUILD)
+
+# CI: the grade's flow through detailed routing with its routed checks, and equivalence of its
+# final netlist with the patched RTL
+.PHONY: ci-grade
+ci-grade: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory $(GRADE_VARS) check_routed
+	$(MAKE) --no-print-directory $(GRADE_VARS) equivalence
