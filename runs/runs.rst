@@ -790,3 +790,83 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `Bench <bench.rst>`_
+   * - rebuild-1
+     - 544fe66
+     - the clock periods written once: make gds feco rebuilds release 1.1 (DEF a8de01fe) and release 1.2 (f78deaef) byte for byte
+     - as released
+     - n/a
+     - as released
+     - n/a
+     - n/a
+     - n/a
+     - `The 1.6 GHz grade <grade.rst>`_
+   * - ir-estimate-1
+     - 544fe66
+     - the project's drop solve of release 1.1's grid with its workload scaled by 16/15 and 3.2 mW per register file: 3.01% on each rail at 252.0 mW, over the 3% limit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `The 1.6 GHz grade <grade.rst>`_
+   * - grade-1
+     - 35c9b1e
+     - the grade placed at 625 ps on the released grid and skew schedule; stopped at detailed routing when the schedule changed
+     - +20.1 / +69.2 (placed)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `The 1.6 GHz grade <grade.rst>`_
+   * - grade-2
+     - 3b31e72
+     - the grade with its own M5 straps and replay read offset of +40 ps, to GDS
+     - +23.6 / +22.3 (flow)
+     - 0
+     - +6.5 (flow)
+     - not counted
+     - 0
+     - n/a
+     - `The 1.6 GHz grade <grade.rst>`_
+   * - grade-3
+     - 3b31e72 (grade-2's DEF)
+     - the grade's whole sign-off without --record: 29 passed, failed only on the missing record row
+     - +30.0 / +30.0
+     - 0
+     - +6.4
+     - n/a
+     - 0 (router), kit deck: pass
+     - 16,212 (sign-off)
+     - `The 1.6 GHz grade <grade.rst>`_
+   * - corr-1
+     - 544fe66, release 1.1's build of signoff-11
+     - timing sessions only: the flow's 12.7 ps of setup pessimism on release 1.1 is the router's extraction (8.9% more capacitance)
+     - +9.9 flow, +22.4 on the sign-off's SPEF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Flow timing against the sign-off <correlation.rst>`_
+   * - corr-2
+     - 9a46807, scratch build
+     - the grade's ECO stage repairs on OpenROAD's extraction: kept
+     - +32.0 / +29.8 (OpenROAD's extraction)
+     - 0
+     - +6.4
+     - n/a
+     - 0
+     - n/a
+     - `The 1.6 GHz grade <grade.rst>`_
+   * - corr-3
+     - 9a46807 with scaled global-route values, scratch build
+     - corr-2 with the global route's layer values scaled to the sign-off's extraction: dropped
+     - +14.7 / +3.1 (OpenROAD's extraction)
+     - n/a
+     - +5.9
+     - n/a
+     - 0
+     - n/a
+     - `The 1.6 GHz grade <grade.rst>`_

@@ -1,0 +1,213 @@
+The 1.6 GHz grade
+=================
+
+The grade ``d2d_bridge_1600`` is release 1.2's function (the released RTL with
+``eco/flush_wait.patch``) synthesized and laid out again with ``clk_link`` at 625 ps, in the place
+of release 1.1 on the chip. ``make grade`` builds it in ``build/d2d_bridge_1600`` from the patched
+copy that ``make feco_source`` writes, and ``signoff/d2d_bridge_1600.toml`` judges it. Every run
+below used 8 threads for the layout.
+
+Clock periods written once, run rebuild-1 and rebuild-2
+-------------------------------------------------------
+
+The periods of both grades now stand in one table, ``constraints/clock_periods.tcl``. The
+functional and shift constraints, the crossings' bound, the hand-off port check and the grade's
+design description (``scripts/grade_design.py``, which also checks release 1.1's ``design.json``
+against the table and was seen to fail on a 1.6 GHz check of it) take their periods from there. The
+grade's constraints set the grade and then read the common files. After the change, ``make gds
+feco`` rebuilt both releases from synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - release 1.1 final DEF (SHA-256)
+     - release 1.2 final DEF
+   * - rebuild-1
+     - 544fe66 (the period table)
+     - a8de01fe, as released
+     - f78deaef, as released
+   * - rebuild-2
+     - 9a46807 (grade settings, skew offsets, ECO extraction switch)
+     - a8de01fe
+     - f78deaef
+
+The grade's own settings (its M5 straps, skew offsets and the ECO's extraction) apply only where
+``CLOCK_GRADE`` is 1600, so release 1.1 and release 1.2 stay byte for byte.
+
+Power grid before layout, run ir-estimate-1
+-------------------------------------------
+
+We took the sign-off's instance power of release 1.1 (signoff-11), scaled the internal and switching
+power of every instance by 16/15 (the fabric and APB logic too, which overstates it) and solved the
+drop of release 1.1's routed grid with the project's solve and the grade's 3.2 mW per register
+file (``make check_ir`` with the grade's configuration)::
+
+    FAIL static drop VDD: 3.01% (21.1 mV) at 252.0 mW, limit 3%
+    FAIL static drop VSS: 3.01% (21.1 mV) at 252.0 mW, limit 3%
+
+The worst VDD points lie in the TX arm beside the replay bank (32.2, 37.5 um) and the worst VSS
+points under the RX arm's crossing macros (189.5, 105.8 um). Earlier splits by layer (run records,
+"Power grid") put most of the drop there in the cells' rails and the M5 straps. The grade therefore
+adds one M5 strap pair midway between the core's pairs over two bands, from x = 32 to 108 um
+(15 pairs) and from 135 to 238 um (20 pairs), so that each rail has a strap every 2.7 um there. The
+bumps and the M6 to M9 straps stay as released.
+
+Placed timing, runs grade-1 and grade-2
+---------------------------------------
+
+Both runs time the placed block at SS with ideal clocks, the skew schedule as latency, scan flops
+and clock gates in place, 5% OCV and the specification's uncertainties (``make grade_stage
+STAGE=timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - grid and schedule
+     - clk_link setup
+     - clk_fab setup
+     - SLVT
+   * - grade-1
+     - released grid, replay read +60 ps
+     - +20.1 ps
+     - +69.2 ps
+     - 4.4%
+   * - grade-2
+     - grade grid, replay read +40 ps
+     - +16.2 ps
+     - +55.3 ps
+     - 5.0%
+
+The worst link paths of grade-2 are the TX packer's CRC terms, ten levels of XOR from the slot
+register::
+
+    Startpoint: u_tx_packer.slot_q[139]$_SDFF_PP0_
+    Endpoint: u_tx_packer.beat_term_q[9]$_SDFF_PP0_
+      605.0 ^ u_tx_packer.beat_term_q[9]$_SDFF_PP0_/CLK (SDFHx2_ASAP7_75t_R)
+      -38.9  566.1   library setup time
+                      16.2   slack (MET)
+
+    u_tx_packer.slot_seq_q[3] -> u_tx_packer.beat_term_q[1]   18.2 ps
+    u_tx_packer.slot_q[178]   -> u_tx_packer.beat_term_q[...]  21.2 ps
+    u_rx_checker.port_data_q[428] -> u_rx_checker.crc_q[...]  21.3 ps
+
+The fabric side's worst paths start at ``s_axi_awvalid`` (+55.3 ps) and in the master port's remap
+tables. Grade-1 was stopped at detailed routing, because the skew schedule changed under it.
+
+The skew schedule was derived from grade-1's placement with ``make schedule_slack``, which reports
+the worst setup slack of the paths that each group captures and of those that it launches, and
+checked on grade-2's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, offset at SS, placement
+     - captured
+     - launched
+     - balance point
+   * - replay read, +60 ps, grade-1
+     - 157.1 ps
+     - 122.1 ps
+     - 42.5 ps
+   * - remap compare, +40 ps, grade-1
+     - 106.4 ps
+     - 122.3 ps
+     - 48.0 ps
+   * - replay read, +40 ps, grade-2
+     - 128.2 ps
+     - 139.1 ps
+     - 45.4 ps
+   * - remap compare, +40 ps, grade-2
+     - 114.2 ps
+     - 126.4 ps
+     - 46.1 ps
+
+The grade takes +40/+21 ps for the replay read clocks and keeps +40/+21 ps for the remap compare.
+The specification gives the reasons.
+
+Routed grade, run grade-2, and its whole sign-off, run grade-3
+--------------------------------------------------------------
+
+Grade-2 (commit 3b31e72's scripts) routed with 0 router violations. The flow read, at each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - flow's worst setup
+     - note
+   * - placement
+     - +16.2 ps (clk_link)
+     - ideal clocks
+   * - clock tree
+     - +3.8 ps
+     - replay read offset measured at 49.2 ps (planned 40), remap 39.8 ps
+   * - global route
+     - -74.5 ps before repair, +9.4 ps after
+     - the global route's estimate
+   * - ECO, before
+     - +22.8 ps
+     - the router's extraction
+   * - final
+     - +23.6 ps clk_link, +22.3 ps clk_fab, hold +6.5 ps
+     - the router's extraction, SLVT 10.5%
+
+Its final DEF (SHA-256 79500a37) went through the whole sign-off, run grade-3 (``signoff run
+signoff/d2d_bridge_1600.toml -j 8``, 2,588 s)::
+
+    SIGNOFF FAIL d2d_bridge_1600 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+    error run: runs/signoff.csv has no row for d2d_bridge_1600: run once with --record, and commit it
+
+Every check but the record passed, and the record failed only because the run did not write one.
+The main figures were setup +30.0 ps (``rx_data[147]`` to its port register, and
+``s_axi_rdata[24]`` on ``clk_fab``), hold +6.4 ps at FF, drop 2.43% on VDD and 2.58% on VSS at
+251.1 mW, throughput 1000 beats per 1000 fabric cycles each way, RTL simulation 26.2 s, 96,719
+placed cells and 16,212 um2 of cell area. The bench ran ``clk_link`` at 0.626 ns (the simulator
+rounds the half period of 312.5 ps up). The sign-off exported the layout at the start of the run.
+Its report lists the input files' hashes at the end of the run, after the build folder had been
+rebuilt for another experiment, so the DEF hash in ``report.json`` (7bdf9ba9) is not the DEF that
+the run checked.
+
+Flow against sign-off on the grade, runs corr-2 and corr-3
+----------------------------------------------------------
+
+Run corr-1 (release 1.1, "Flow timing against the sign-off") traced the flow's pessimism to the
+router's extraction. On the grade we tried two changes in scratch builds, each judged by ``make
+correlation``, which times the routed block by group on the router's extraction and on OpenROAD's
+(the sign-off's, which read within 0.2 ps of the sign-off on release 1.1).
+
+.. list-table:: Worst setup at SS, ps
+   :header-rows: 1
+
+   * - run
+     - change
+     - clk_link, router / OpenROAD
+     - clk_fab, router / OpenROAD
+     - SLVT
+   * - grade-2
+     - none (sign-off, grade-3: +30.0 / +30.0)
+     - +23.6 / not timed
+     - +22.3 / not timed
+     - 10.5%
+   * - corr-2
+     - the ECO stage repairs on OpenROAD's extraction of the routed block
+     - +23.7 / +32.0
+     - +24.3 / +29.8
+     - 10.5%
+   * - corr-3
+     - corr-2, and the global route's layer values scaled to the sign-off's extraction as corr-1
+       proposed (capacitance / 1.085, resistance / 1.066 on M2 to M7)
+     - +8.9 / +14.7
+     - -11.2 / +3.1
+     - 9.6%
+
+In corr-3 the global route read -60.8 ps before repair against -74.5 ps in grade-2 and repaired to
++4.4 ps, and the routed block then ended at -11.2 ps on ``clk_fab`` (router), where grade-2 went
+from +9.4 ps after the global route's repair to +22.3 ps. With the stock values the global route
+repairs paths that detailed routing later lengthens beyond the global route's wires, so the scaled
+values were dropped. The placement estimate was left as it is, since corr-1 found it
+scattered rather than biased. Corr-2's change stays: its ECO read +28.5 ps before repair instead of
++22.8 ps on the same kind of layout and repaired only hold, and its result on OpenROAD's extraction
+equals grade-3's sign-off within 2 ps.
