@@ -7,9 +7,9 @@ R1 to R14 are the findings of the first review and rows S1 to S5 those of the
 second. Rows T1 to T4 come from a review of the change to the flush request
 for fabric clocks down to 100 MHz, whose reviewer had the requirements, the
 flush handshake section of the interface and the proposed change, and worked
-about 850,000 timed cases through a model of its own. Rows G1 to G11 belong to the 1.6 GHz grade.
+about 850,000 timed cases through a model of its own. Rows G1 to G12 belong to the 1.6 GHz grade.
 G1 to G5 were found while the grade was planned, G11 by the flush model at the grade's clock
-ratios, and G6 to G10 by a reviewer who had only the
+ratios, G12 by the grade's NAK loop runs, and G6 to G10 by a reviewer who had only the
 requirements, the plan's section on the grade, its locked limits and the specification's section on
 it, and worked its budgets and cases through before the first layout. Every fix is part of the specification and the interface. The last
 column names the testbench run of the verification plan, the model, or the
@@ -299,3 +299,16 @@ and are not claimed here.
      - flush model runs ``flush_echo_100mhz_link1600`` and
        ``flush_echo_100mhz_clear_link1600``; the grade's withdraw sweep at
        100 MHz
+   * - G12
+     - The link loops counted the NAK loop as 8 cycles (9 as the testbench
+       reads it) and left out the register that qualifies a new NAK count.
+       With the issue stage at a flit boundary in the cycle before the
+       rewound pointer shows, a new flit starts and the replay waits for all
+       its beats, so the testbench reads 10 cycles, exactly the limit.
+     - medium
+     - None in the RTL, since the loop meets the requirement's 10 cycles.
+       "Link loops" and the specification count 9 cycles (10 as read), with
+       nothing in hand. The 1.5 GHz releases have the same loop, and their
+       bench runs never met that phase.
+     - NAK loop on the grade's routed netlist (seed 3003) and in RTL; run
+       nak-grade-1

@@ -172,30 +172,35 @@ the first replayed beat into the TX port register, after which it is on
    * - 2
      - far NAK count and its valid pulse registered
      - ``rx_checker``
-   * - (cycle after 2)
-     - new count qualified, send pointer rewound, and the arbiter sees the
-       rewound pointer in the same cycle
+   * - 3
+     - new count qualified (``nak_pending_q``), send pointer rewound, and the
+       arbiter sees the rewound pointer in the same cycle
      - ``replay_ctrl``, ``tx_arbiter``
-   * - 3 to 5
-     - the flit in progress on TX ends (at most 3 more beats)
-     - ``tx_arbiter``
-   * - 6
-     - issue register takes the replayed flit's beat 0 address
+   * - 4 to 6
+     - the flit in progress at the issue register ends; at worst it was
+       started at edge 3, from a boundary in the cycle before the rewound
+       pointer showed, and its beats 1 to 3 take these edges
      - ``tx_arbiter``
    * - 7
+     - issue register takes the replayed flit's beat 0 address
+     - ``tx_arbiter``
+   * - 8
      - replay SRAM read
      - ``replay_ctrl``
-   * - 8
+   * - 9
      - TX port register
      - ``tx_arbiter``
 
-The first replayed beat is in the TX port register at edge 8 in the worst case
-and at edge 5 when the TX side is at a flit boundary. This matches the plan's
-budget (rewind by edge 2, at most 3 cycles of wait, one SRAM read, two TX
-stages) and leaves two cycles of the 10 for stages that timing may need. The
-testbench samples ``rx_`` at edge 0 and sees the replayed beat on ``tx_`` one
-edge after the port register takes it, so it reads the worst case as 9 against
-its limit of 10. A replay timeout rewinds through the same path from the timer
+The first replayed beat is in the TX port register at edge 9 in the worst case
+and at edge 6 when the issue stage reaches a flit boundary just as the rewound
+pointer shows. The testbench samples ``rx_`` at edge 0 and sees the replayed
+beat on ``tx_`` one edge after the port register takes it, so it reads the
+worst case as 10, exactly its limit. An earlier count of this loop left out the
+qualifying register at edge 3 and gave 8 cycles (9 as read). The bench runs at
+1.5 GHz never met the worst phase, but a run of the 1.6 GHz grade does (run
+nak-grade-1 in the run records): with the issue stage at a flit boundary in
+the cycle before edge 3, a new flit is started and the replay waits for all
+four of its beats. A replay timeout rewinds through the same path from the timer
 register.
 
 The replay read path has two register-to-register stages. The read address

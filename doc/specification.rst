@@ -92,8 +92,9 @@ the PHY latency *P* as a parameter. The credit loop of a data channel is
 at 0.8 messages per link cycle needs up to 50 credits against the 56 (8
 reserved and 48 shared) that one channel can hold at the reset sizes. Full rate
 holds for *P* up to 11. The NAK loop puts the first replayed beat into the TX
-port register at most 8 link cycles after the NAK-carrying flit's last beat
-enters the RX port register, against the budget of 10.
+port register at most 9 link cycles after the NAK-carrying flit's last beat
+enters the RX port register, which the testbench reads as 10 against the
+budget of 10.
 
 
 Sizes and margins
@@ -146,8 +147,9 @@ are in "Link loops", with the PHY latency *P* in link cycles each way and
      - It must exceed 2 *P* + 23 link cycles to avoid replays on an
        error-free link, which 64 does for *P* up to 20.
    * - NAK loop
-     - 8 of 10 link cycles
-     - Counted edge by edge in "Link loops", leaving 2 cycles in hand.
+     - 9 of 10 link cycles
+     - Counted edge by edge in "Link loops". The testbench reads it as 10, so
+       nothing is left in hand.
 
 The clock periods leave the following for logic, before setup time and the
 5% OCV derate. Each port budget is taken against the mean clock arrival at
@@ -1060,7 +1062,7 @@ that was already the smallest.
    * - NAK loop
      - 10 link cycles (6.67 ns)
      - 10 link cycles (6.25 ns)
-     - 8 cycles of logic, 9 as the testbench reads it
+     - 9 cycles of logic, 10 as the testbench reads it
    * - hold at FF and SS
      - 8 ps uncertainty
      - 8 ps uncertainty
@@ -1084,7 +1086,7 @@ bits of the link side's fabric synchronizer in the flush handshake
 those bits to arrive within about one link period of each other, while a hang
 needs about 3 ns of skew, so the 625 ps bound covers the change at the new
 period as 666.6 ps did at the old one. The NAK loop is counted in link cycles
-and its stages do not change, so it stays at 8 cycles of logic, provided that
+and its stages do not change, so it stays at 9 cycles of logic, provided that
 every stage meets the shorter period.
 
 Figures given in link cycles keep their cycle counts and shrink in time by

@@ -211,3 +211,43 @@ values were dropped. The placement estimate was left as it is, since corr-1 foun
 scattered rather than biased. Corr-2's change stays: its ECO read +28.5 ps before repair instead of
 +22.8 ps on the same kind of layout and repaired only hold, and its result on OpenROAD's extraction
 equals grade-3's sign-off within 2 ps.
+
+NAK loop at 10 cycles, run nak-grade-1
+--------------------------------------
+
+``make nak_netlist`` on the grade's routed netlist (five seeds of the bench's ``link_errors`` run,
+``+period_ns=0.625``) passed at the limit::
+
+    link_errors_3003.log: 33 NAK loops, worst 10 link cycles
+    NAK LOOP PASS: worst 10 link cycles (limit 10) over 163 NAK loops in 5 runs
+
+The specification counted 9 as the worst that the testbench can read. The same seed in RTL reads
+10 at 625 ps and 9 at 666.6 ps, so the netlist is not the cause. To see the loop we ran seed 3003
+in RTL with a scratch copy of the bench that prints the monitor's cycle and a few signals of
+``replay_ctrl`` and ``tx_arbiter`` on each link edge (the copy is not part of the project). For the
+NAK of flit 77, whose carrying flit's last beat was registered at cycle 1271:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 1271
+     - last beat of the NAK-carrying flit in the RX port register (edge 0)
+   * - 1273
+     - far NAK count registered, ``nak_new`` high, and the issue stage at a flit boundary starts a
+       new flit (slot 21), since the pointer is not yet rewound
+   * - 1274
+     - ``nak_pending_q`` high, pointer rewound to slot 13
+   * - 1277
+     - next boundary: the issue stage takes slot 13
+   * - 1280 to 1281
+     - replayed beat 0 in the TX port register and on ``tx_``, 10 cycles after the NAK
+
+The loop has one register more than "Link loops" counted (``nak_pending_q``), so when the issue
+stage meets a flit boundary in the cycle before the rewound pointer shows, the replay waits for a
+whole new flit. Nine of that run's 33 loops fell in this phase, which stays fixed for a run because
+both ports send flits back to back. The RTL meets the requirement of 10 cycles exactly, and is not
+changed. "Link loops", the specification and review row G12 now give 9 cycles of logic, 10 as the
+testbench reads it. The 1.5 GHz releases have the same loop, and none of their recorded runs met
+this phase.
