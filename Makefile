@@ -266,8 +266,10 @@ ci-model:
 	$(MAKE) --no-print-directory model
 
 # Sign-off: a clean rebuild from the committed files of release 1.1, of its ECO (release 1.2) and of
-# the 1.6 GHz grade, the whole sign-off of each with --record, one at a time, then the project's own
-# checks on each. The release bars run after it, on its build: make feco_release_run grade_release_run
+# the 1.6 GHz grade, the whole sign-off of each with --record, one at a time, and the project's own
+# checks on each. A configuration's checks read its sign-off's power and report, so they run beside
+# the next configuration's sign-off, at 4 threads, with their output kept until they end. The
+# release bars run after it, on its build: make feco_release_run grade_release_run
 SIGNOFF_DIR := build/signoff/d2d_bridge
 MACRO_MIN_MW ?= 3.0
 
@@ -279,12 +281,16 @@ signoff:
 	$(MAKE) grade
 	status=0; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory $(SIDE_CHECKS) project-checks > $(BUILD)/project-checks.log 2>&1 & side=$$!; \
 	  $(MAKE) --no-print-directory feco_signoff_run || status=1; \
+	  wait $$side || status=1; cat $(BUILD)/project-checks.log; \
+	  $(MAKE) --no-print-directory $(SIDE_CHECKS) feco_project_checks > $(FECO)/project-checks.log 2>&1 & side=$$!; \
 	  $(MAKE) --no-print-directory grade_signoff_run || status=1; \
-	  $(MAKE) --no-print-directory project-checks || status=1; \
-	  $(MAKE) --no-print-directory feco_project_checks || status=1; \
+	  wait $$side || status=1; cat $(FECO)/project-checks.log; \
 	  $(MAKE) --no-print-directory grade_project_checks || status=1; \
 	  exit $$status
+
+SIDE_CHECKS := THREADS=4 SIM_THREADS=4 BENCH_JOBS=2
 
 signoff-run:
 	$(SIGNOFF) --out $(SIGNOFF_DIR) --record
