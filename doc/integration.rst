@@ -620,3 +620,99 @@ chip timed with release 1.1's views would read ``rx_data[2]``'s setup 12.8 ps
 optimistic and ``rx_data[21]``'s hold 3.8 ps optimistic, so release 1.1's
 views must not be used with the ECO'd block. The cause of these moves was not
 traced to single nets.
+
+
+Release 1.3, the 1.6 GHz grade
+------------------------------
+
+The grade ``d2d_bridge_1600`` runs ``clk_link`` at 1.6 GHz (625.0 ps) for a
+faster PHY, with ``clk_fab``, ``pclk`` and scan shift as before, and has
+release 1.2's function. It takes release 1.1's place: its outline, notch,
+ports, pin shapes and pin order equal release 1.1's final DEF (the
+sign-off's frozen check, run GRADE_RUN), and so do its bumps and its M6 to
+M9 grid. Inside, it is a new layout: synthesis, placement, clock trees and
+routing were done again at the new period, and the TX and RX arms carry
+extra M5 straps (specification, section "The 1.6 GHz grade"). A chip that
+takes the grade must take all of its hand-off views (``make grade`` writes
+them to ``build/d2d_bridge_1600/handoff``), since no cell, arc or scan chain
+of release 1.2 carries over.
+
+.. list-table:: Clock insertion of the grade (routed, extracted wires, no derates)
+   :header-rows: 1
+   :widths: 16 10 24 24 26
+
+   * - clock
+     - sinks
+     - SS earliest to latest (mean)
+     - FF earliest to latest (mean)
+     - mean arrival at the port registers reported by the sign-off, SS / TT / FF
+   * - ``clk_link``
+     - 9,301
+     - 254 to 326 ps (280)
+     - 145 to 186 ps (161)
+     - G_ARR_LINK
+   * - ``clk_fab``
+     - 15,037
+     - 284 to 355 ps (314)
+     - 167 to 205 ps (183)
+     - G_ARR_FAB
+   * - ``pclk``
+     - 223
+     - 152 to 166 ps (164)
+     - 83 to 92 ps (89)
+     - G_ARR_APB
+
+``clk_link`` skew beyond the offsets is 38.2 ps at SS and 27.9 ps at FF. The
+skew schedule keeps its two groups, with the replay macros' read clocks at
++40 / +21 ps (measured +43.1 / +23.4 ps) and the ``id_remap`` compare
+registers at +40 / +21 ps as before (measured +34.3 / +17.3 ps). The PHY
+port budgets are the same 235 ps outside the block, which leaves 370 ps
+inside it at 625 ps, and every budget counts from the mean arrival in the
+table. The crossings and reset ports are bounded by 625 ps.
+
+The grade draws G_POWER in the sign-off's workload, counting 3.2 mW for each
+register file at full rate, against 236 mW for release 1.2 at 1.5 GHz. Its
+static drop from the bumps is G_DROP (sign-off) and G_OWNDROP in the
+project's own solve.
+
+The scan chains were stitched again by location. There are still 16 chains,
+6 on ``clk_link``, 9 on ``clk_fab`` and 1 on ``pclk``, of 24,525 flops, but
+their order and the lengths of chains 1 to 5 (1,545 or 1,546 flops) differ
+from release 1.2's, so the tester takes the grade's chain list
+(``build/d2d_bridge_1600/stitch/scan_chains.tsv``).
+
+The timing models have the same pins and arcs as release 1.2's
+(``make grade_compare_views``, run GRADE_RUN). Their tables differ
+throughout, since the layout is new. At SS the largest moves are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - largest increase
+     - largest decrease
+   * - clock to output, ``clk_fab`` ports
+     - +270 ps (``s_axi_rdata[32]``)
+     - -218 ps (``s_axi_rdata[158]``)
+   * - output transition
+     - +510 ps (``s_axi_rdata[122]``)
+     - -512 ps (``s_axi_rdata[158]``)
+   * - setup requirement
+     - +110 ps (``m_axi_rdata[52]``)
+     - -149 ps (``apb_pwdata[22]``)
+   * - hold requirement
+     - +133 ps (``rx_data[24]``)
+     - -110 ps (``m_axi_rdata[52]``)
+   * - clock tree arcs
+     - +18 ps (``clk_link``)
+     - -43 ps (``pclk``)
+   * - pin capacitance
+     - +9.7 fF (``s_axi_rdata[254]``)
+     - -9.0 fF (``s_axi_rdata[47]``)
+
+Each figure is the largest move at any point of any table of that kind. We
+did not locate the table points where they lie. One table's index values
+changed and was read by interpolation. The grade's own sign-off
+and the hand-off port check hold every port budget with the grade's views, so
+the PHY and NoC budgets hold, but none of release 1.2's figures can be used
+with the grade.

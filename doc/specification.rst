@@ -1126,6 +1126,13 @@ gives each rail a strap every 2.7 um there and halves the longest run along a
 rail to a strap. The bumps, the M9 and M8 mesh and the M6 and M7 straps stay
 as the chip places them.
 
+On the routed grade, with its own workload of 251 mW (SLVT 10.5% of cells),
+the sign-off reads 2.43% on VDD and 2.58% on VSS, and the project's own solve
+2.47% and 2.84% (run grade-4). The VDD peak in the TX arm went, while the VSS
+peak under the crossing macros fell less. An earlier split by layer put more
+than half of the drop at that point in the bump feed and the M8 and M9 mesh,
+which the extra M5 straps do not change.
+
 Skew schedule
 ~~~~~~~~~~~~~
 
