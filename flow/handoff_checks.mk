@@ -31,7 +31,7 @@ check_handoff_ports: $(HANDOFF_VIEWS)
 handoff_view = $(HANDOFF_DIR)/$(if $(filter func,$(1)),d2d_bridge_$(2),d2d_bridge_$(1)_$(2)).lib
 
 define handoff_ports
-	$(call run_layout,flow/handoff_ports.tcl,$(HANDOFF_CHECK_DIR)/flat_$(1)_$(2),MODE=$(1) CORNER=$(2) VIEW=flat \
+	$(call run_layout,flow/handoff_ports.tcl,$(HANDOFF_CHECK_DIR)/flat_$(1)_$(2),MODE=$(1) CORNER=$(2) VIEW=flat CLOCK_GRADE=$(CLOCK_GRADE) \
 	  VIEW_NETLIST=$(HANDOFF_DIR)/d2d_bridge.v VIEW_SPEF=$(HANDOFF_DIR)/d2d_bridge.spef \
 	  SDC_MODE=$(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT)))
 	$(call run_layout,flow/handoff_ports.tcl,$(HANDOFF_CHECK_DIR)/model_$(1)_$(2),MODE=$(1) CORNER=$(2) VIEW=model CLOCK_GRADE=$(CLOCK_GRADE) \
@@ -49,9 +49,20 @@ check_handoff_timing: $(HANDOFF_VIEWS)
 	$(PYTHON) scripts/check_handoff_timing.py --report $(SIGNOFF_DIR)/report.json --setup-tolerance $(SETUP_TOLERANCE) \
 	  --hold-tolerance $(HOLD_TOLERANCE) $(HANDOFF_CHECK_DIR)/timing_*/worst_slack.tsv
 
+# Functional mode is timed in OpenSTA, the sign-off's timer: the layout tool read an output budget
+# against its reference register 35 ps apart from it on the 1.6 GHz grade. Shift mode stays in the
+# layout tool, because OpenSTA alone drops the scan flops' data checks under scan_en = 1, which the
+# sign-off times (run handoff-grade-1).
 define handoff_timing
-	$(call run_layout,flow/handoff_timing.tcl,$(HANDOFF_CHECK_DIR)/timing_$(1)_$(2),MODE=$(1) CORNER=$(2) \
+	mkdir -p $(HANDOFF_CHECK_DIR)/timing_$(1)_$(2)
+	$(if $(filter func,$(1)),env STAGE_DIR=$(HANDOFF_CHECK_DIR)/timing_$(1)_$(2) MODE=$(1) CORNER=$(2) \
 	  VIEW_NETLIST=$(HANDOFF_DIR)/d2d_bridge.v VIEW_SPEF=$(HANDOFF_DIR)/d2d_bridge.spef \
-	  VIEW_SDC=$(HANDOFF_DIR)/d2d_bridge_$(1).sdc)
+	  VIEW_SDC=$(HANDOFF_DIR)/d2d_bridge_$(1).sdc \
+	  sta -threads $(THREADS) -no_splash -no_init -exit flow/handoff_timing.tcl \
+	  > $(HANDOFF_CHECK_DIR)/timing_$(1)_$(2)/stage.log 2>&1 || (tail -30 $(HANDOFF_CHECK_DIR)/timing_$(1)_$(2)/stage.log; exit 1),\
+	  $(call run_layout,flow/handoff_timing.tcl,$(HANDOFF_CHECK_DIR)/timing_$(1)_$(2),MODE=$(1) CORNER=$(2) \
+	  VIEW_NETLIST=$(HANDOFF_DIR)/d2d_bridge.v VIEW_SPEF=$(HANDOFF_DIR)/d2d_bridge.spef \
+	  VIEW_SDC=$(HANDOFF_DIR)/d2d_bridge_$(1).sdc))
+	grep '^handoff_timing:' $(HANDOFF_CHECK_DIR)/timing_$(1)_$(2)/stage.log
 
 endef

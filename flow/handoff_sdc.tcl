@@ -7,7 +7,11 @@ set mode $::env(MODE)
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
-read_db $::env(IN_DB)
+if {[info exists ::env(DEF)]} {
+    read_def $::env(DEF)
+} else {
+    read_db $::env(IN_DB)
+}
 read_spef $view_dir/d2d_bridge.spef
 
 # The written SDC keeps the reference register that each port budget picks at SS, so the
@@ -19,4 +23,4 @@ write_sdc $view_dir/d2d_bridge_$mode.sdc
 
 report_worst_slack -max
 report_worst_slack -min
-puts "handoff: $mode SDC of [file tail $::env(IN_DB)] at SS"
+puts "handoff: $mode SDC of [file tail [expr {[info exists ::env(DEF)] ? $::env(DEF) : $::env(IN_DB)}]] at SS"
