@@ -32,7 +32,15 @@ $(HANDOFF_DIR)/d2d_bridge_shift_%.lib: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(HANDOF
 	$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/shift_$*,$(HANDOFF_ENV) MODE=shift CORNER=$* SDC_HANDOFF=$(SDC_HANDOFF_SHIFT))
 	grep '^handoff:' $(HANDOFF_DIR)/shift_$*/stage.log
 
-# Constraints by mode, written from the layout's own SDC on the extracted block
-$(HANDOFF_DIR)/d2d_bridge_%.sdc: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(call content,flow/handoff_sdc.tcl)
-	$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$*,$(LAYOUT_ENV) IN_DB=$(IN_DB) VIEW_DIR=$(HANDOFF_DIR) MODE=$* SDC_MODE=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)))
+# Constraints by mode, written from the layout's own SDC on the extracted block, in OpenROAD from
+# the final DEF. The port budgets' reference register is chosen by the sign-off's helper, which in a
+# laypnr session picked a clk_fab register 26 ps before the mean arrival on the 1.6 GHz grade, so
+# that the hand-off SDC read s_axi_rdata[24] at -9.1 ps against the sign-off's +30.6 ps (run
+# handoff-grade-1); in OpenROAD it takes the sign-off's own branch.
+$(HANDOFF_DIR)/d2d_bridge_%.sdc: $(HANDOFF_DIR)/d2d_bridge_ss.lib $(call content,flow/handoff_sdc.tcl $(HANDOFF_FINAL_DIR)/d2d_bridge.def)
+	mkdir -p $(HANDOFF_DIR)/sdc_$*
+	env STAGE_DIR=$(HANDOFF_DIR)/sdc_$* $(LAYOUT_ENV) DEF=$(HANDOFF_FINAL_DIR)/d2d_bridge.def VIEW_DIR=$(HANDOFF_DIR) MODE=$* \
+	  SDC_MODE=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)) \
+	  openroad -threads $(THREADS) -no_splash -no_init -exit -log $(HANDOFF_DIR)/sdc_$*/stage.log flow/handoff_sdc.tcl \
+	  > /dev/null 2>&1 || (tail -30 $(HANDOFF_DIR)/sdc_$*/stage.log; exit 1)
 	grep '^handoff:' $(HANDOFF_DIR)/sdc_$*/stage.log
