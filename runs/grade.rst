@@ -251,3 +251,38 @@ both ports send flits back to back. The RTL meets the requirement of 10 cycles e
 changed. "Link loops", the specification and review row G12 now give 9 cycles of logic, 10 as the
 testbench reads it. The 1.5 GHz releases have the same loop, and none of their recorded runs met
 this phase.
+
+Hand-off timing of the grade, run handoff-grade-1
+-------------------------------------------------
+
+The hand-off check times the hand-off netlist, SPEF and SDC and compares the worst slacks with the
+sign-off's. On grade-4's block it failed one figure of six::
+
+    func    ss   setup   30.61   -9.07   -39.68   10.0   FAIL
+    check_handoff_timing: FAIL, 5 of 6 figures
+
+The path was ``u_axi_slave_port.r_main[24]`` to ``s_axi_rdata[24]``. The port budgets count from a
+reference register near the mean clock arrival, which the sign-off's constraint helper chooses when
+the SDC is read. In the layout tool's session that wrote the hand-off SDC it chose
+``u_out_crossing.g_cmd[1].g_entry[1].value_q[54]``, whose ``clk_fab`` arrives at 280.4 ps against a
+mean of about 306 ps, so the written budget was 26 ps tighter than the sign-off's. Written in
+OpenROAD from the final DEF, the SDC takes the sign-off's own branch of the helper, and its session
+reads +30.61 ps. Timed in the layout tool, that SDC still read -4.00 ps, because the layout tool
+reads the reference register's latency differently, while OpenSTA (the sign-off's timer) reads
++30.61 ps. In shift mode it is the other way round: OpenSTA alone drops the scan flops' data checks
+under ``scan_en`` = 1 (setup 399.4 ps against the sign-off's 123.7 ps), and the layout tool reads
+123.7 ps as the sign-off does. The check now writes both SDCs in OpenROAD, times functional mode in
+OpenSTA and shift mode in the layout tool::
+
+    func    ff   hold    6.39    6.39   -0.00   2.0   pass
+    func    ss   hold   12.97   12.97   +0.00   2.0   pass
+    func    ss   setup  30.61   30.61   +0.00  10.0   pass
+    shift   ff   hold    6.39    6.39   -0.00   2.0   pass
+    shift   ss   hold   12.97   12.91   -0.06   2.0   pass
+    shift   ss   setup  123.66  123.68  +0.02  10.0   pass
+    check_handoff_timing: PASS, 6 of 6 figures
+
+Release 1.1's hand-off checks pass the same way on its block (func setup 22.64 ps on both sides,
+shift setup 210.14 against 207.63 ps), with signoff-11's report. The same session showed that the
+flat port runs of the hand-off check read the speed grade from the environment, which only the
+grade's build set, so release 1.1's check stopped on it; both runs now get it from the Makefile.
