@@ -650,17 +650,17 @@ of release 1.2 carries over.
      - 9,301
      - 254 to 326 ps (280)
      - 145 to 186 ps (161)
-     - G_ARR_LINK
+     - 270 / 197 / 157 ps
    * - ``clk_fab``
      - 15,037
      - 284 to 355 ps (314)
      - 167 to 205 ps (183)
-     - G_ARR_FAB
+     - 306 / 225 / 180 ps
    * - ``pclk``
      - 223
      - 152 to 166 ps (164)
      - 83 to 92 ps (89)
-     - G_ARR_APB
+     - 165 / 116 / 89 ps
 
 ``clk_link`` skew beyond the offsets is 38.2 ps at SS and 27.9 ps at FF. The
 skew schedule keeps its two groups, with the replay macros' read clocks at
@@ -670,15 +670,15 @@ port budgets are the same 235 ps outside the block, which leaves 370 ps
 inside it at 625 ps, and every budget counts from the mean arrival in the
 table. The crossings and reset ports are bounded by 625 ps.
 
-The grade draws G_POWER in the sign-off's workload, counting 3.2 mW for each
+The grade draws 251.1 mW in the sign-off's workload, counting 3.2 mW for each
 register file at full rate, against 236 mW for release 1.2 at 1.5 GHz. Its
-static drop from the bumps is G_DROP (sign-off) and G_OWNDROP in the
+static drop from the bumps is 2.43% on VDD and 2.58% on VSS (sign-off) and 2.47% and 2.84% in the
 project's own solve.
 
 The scan chains were stitched again by location. There are still 16 chains,
 6 on ``clk_link``, 9 on ``clk_fab`` and 1 on ``pclk``, of 24,525 flops, but
-their order and the lengths of chains 1 to 5 (1,545 or 1,546 flops) differ
-from release 1.2's, so the tester takes the grade's chain list
+their order and the lengths of the ``clk_link`` chains (1,545 or 1,546 flops)
+differ from release 1.2's, so the tester takes the grade's chain list
 (``build/d2d_bridge_1600/stitch/scan_chains.tsv``).
 
 The timing models have the same pins and arcs as release 1.2's

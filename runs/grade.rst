@@ -286,3 +286,122 @@ Release 1.1's hand-off checks pass the same way on its block (func setup 22.64 p
 shift setup 210.14 against 207.63 ps), with signoff-11's report. The same session showed that the
 flat port runs of the hand-off check read the speed grade from the environment, which only the
 grade's build set, so release 1.1's check stopped on it; both runs now get it from the Makefile.
+
+The grade signed off, run grade-4
+---------------------------------
+
+Grade-4 is the grade as committed in 5e4d44a: grade-2's synthesis, placement, clock trees and
+global route, with the ECO stage repairing on OpenROAD's extraction (corr-2), final DEF SHA-256
+a5be0d7b. ``make grade_signoff_run`` (the whole sign-off with ``--record``, 3,950 s on a loaded
+machine) ended::
+
+    SIGNOFF PASS d2d_bridge_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and wrote the grade's first rows into ``runs/signoff.csv``. The project checks on the same block:
+routed checks and layout figures pass (``clk_link`` insertion 253.7 to 325.5 ps at SS, skew 38.2
+ps beyond the offsets, replay read +43.1/+23.4 ps and remap +34.3/+17.3 ps against +40/+21, hold
+buffers 3.67% of standard-cell area, SLVT 10.46% of cells), scan shift through 16 chains and
+24,525 flops, no unknown control output after reset, the final netlist EQUIVALENT to the patched
+RTL, the bench from random start states 24 of 24, register-file power at least 3.2 mW each, the
+project's drop solve 2.47% on VDD and 2.84% on VSS, the abstract and the hand-off port and timing
+checks (after handoff-grade-1), and the NAK loop at 10 of 10 cycles (nak-grade-1).
+
+Worst slack by group and corner, release 1.2 (signoff-11) against the grade (grade-4), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - group
+     - release 1.2
+     - grade
+   * - func, SS, setup
+     - clk_link
+     - +22.6
+     - +31.0
+   * - func, SS, setup
+     - clk_fab
+     - +30.0
+     - +30.6
+   * - func, SS, setup
+     - crossings and resets (max delay)
+     - +148.0
+     - +123.7
+   * - func, SS, setup
+     - pclk
+     - +1304.2
+     - +1314.3
+   * - func, FF, hold
+     - clk_link / clk_fab / pclk
+     - +7.9 / +8.6 / +12.2
+     - +6.4 / +7.2 / +13.0
+   * - func, SS, hold
+     - clk_link / clk_fab / pclk
+     - +22.2 / +24.2 / +43.0
+     - +13.0 / +17.0 / +44.6
+   * - shift, SS, setup
+     - crossings and resets
+     - +210.1
+     - +123.7
+   * - shift, FF, hold
+     - clk_link / clk_fab / pclk
+     - +7.9 / +8.6 / +12.2
+     - +6.4 / +7.2 / +13.0
+
+.. list-table:: Area and threshold voltage
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - grade
+   * - placed cells
+     - 96,838
+     - 96,716
+   * - standard-cell area (sign-off)
+     - 16,157 um2
+     - 16,211 um2
+   * - SLVT share of cells
+     - 7.3%
+     - 10.5%
+   * - hold buffers over standard-cell area
+     - 4.01%
+     - 3.67%
+   * - workload power
+     - 236.3 mW
+     - 251.1 mW
+
+The link clock's worst setup path moved from the RX CRC to the ``rx_data`` port registers, and
+the grade meets 625 ps with more setup slack than release 1.2 had at 666.6 ps, for 3.2 points more
+SLVT cells. The flow against the sign-off on the grade, worst setup in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (estimate)
+     - clk_link
+     - clk_fab
+   * - placement (ideal clocks, placement estimate)
+     - +16.2
+     - +55.3
+   * - clock tree (placement estimate), all groups
+     - +3.8
+     - +3.8
+   * - global route after repair, all groups
+     - +9.4
+     - +9.4
+   * - ECO stage before repair (OpenROAD's extraction), all groups
+     - +28.5
+     - +28.5
+   * - final, router's extraction
+     - +23.7
+     - +24.3
+   * - final, OpenROAD's extraction (``make correlation``)
+     - +32.0
+     - +29.8
+   * - sign-off
+     - +31.0
+     - +30.6
+
+On OpenROAD's extraction the flow reads the routed block within 1 ps of the sign-off. The router's
+extraction stays 7 ps pessimistic at the final stage, which only reports. Placement and the global
+route stay pessimistic by design of the stock estimates (corr-3).
