@@ -404,4 +404,5 @@ SLVT cells. The flow against the sign-off on the grade, worst setup in ps:
 
 On OpenROAD's extraction the flow reads the routed block within 1 ps of the sign-off. The router's
 extraction stays 7 ps pessimistic at the final stage, which only reports. Placement and the global
-route stay pessimistic by design of the stock estimates (corr-3).
+route read less than the sign-off on a netlist that later repair changes, and the scaled estimates
+of corr-3 made the routed result worse, so the stock estimates stay there.

@@ -870,3 +870,33 @@ deck runs in the whole sign-off.
      - 0
      - n/a
      - `The 1.6 GHz grade <grade.rst>`_
+   * - nak-grade-1
+     - 5e4d44a, grade-4's netlist
+     - NAK loop on the grade's routed netlist: 163 loops, worst 10 of 10 link cycles; the RTL gives the same at 625 ps, and the link loops' count lacked the NAK qualifying register
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `The 1.6 GHz grade <grade.rst>`_
+   * - grade-4
+     - 5e4d44a
+     - the grade with the ECO on OpenROAD's extraction: whole sign-off with --record, SIGNOFF PASS, 29 passed; project checks pass but the hand-off timing check
+     - +31.0 / +30.6
+     - 0
+     - +6.4
+     - not counted
+     - 0 (router), kit deck: pass
+     - 16,211 (sign-off)
+     - `The 1.6 GHz grade <grade.rst>`_
+   * - handoff-grade-1
+     - 94c7654, grade-4's block
+     - hand-off SDC written in OpenROAD and functional hand-off timing in OpenSTA: the grade's hand-off timing check passes 6 of 6 (it read -9.1 ps against +30.6 before), release 1.1's too
+     - +30.6 (hand-off)
+     - n/a
+     - +6.4 (hand-off)
+     - n/a
+     - n/a
+     - n/a
+     - `The 1.6 GHz grade <grade.rst>`_

@@ -16,6 +16,23 @@ d2d_bridge,setup_slack_ns,0.022645
 d2d_bridge,synth_cells,74828
 d2d_bridge,timed_endpoints,104420
 d2d_bridge,wire_length_um,955259
+d2d_bridge_1600,bench_in_beats_per_kcycle,1000
+d2d_bridge_1600,bench_out_beats_per_kcycle,1000
+d2d_bridge_1600,bench_read_in_beats_per_kcycle,1000
+d2d_bridge_1600,bench_read_out_beats_per_kcycle,1000
+d2d_bridge_1600,cell_area_um2,16211.5
+d2d_bridge_1600,core_area_um2,41667
+d2d_bridge_1600,die_area_um2,42608.4
+d2d_bridge_1600,excepted_endpoints,3184
+d2d_bridge_1600,exceptions,27
+d2d_bridge_1600,hold_slack_ns,0.006395
+d2d_bridge_1600,max_delays_ns,0.625
+d2d_bridge_1600,period_ns,0.625
+d2d_bridge_1600,power_mw,251.08
+d2d_bridge_1600,setup_slack_ns,0.030607
+d2d_bridge_1600,synth_cells,75540
+d2d_bridge_1600,timed_endpoints,104432
+d2d_bridge_1600,wire_length_um,955872
 d2d_bridge_feco,bench_in_beats_per_kcycle,1000
 d2d_bridge_feco,bench_out_beats_per_kcycle,1000
 d2d_bridge_feco,bench_read_in_beats_per_kcycle,1000
