@@ -260,7 +260,7 @@ and are not claimed here.
        110,000 synthesized cells in one level.
      - medium
      - None. The limit is a ceiling, not a target, and the grade synthesizes
-       to 75,022 cells, well inside both. The locked file is not changed.
+       to 75,540 cells, well inside both. The locked file is not changed.
      - the grade's sign-off size check
    * - G8
      - The grid estimate scales release 1.1's netlist, already reads 3.01%,
