@@ -297,7 +297,18 @@ machine) ended::
 
     SIGNOFF PASS d2d_bridge_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-and wrote the grade's first rows into ``runs/signoff.csv``. The project checks on the same block:
+and wrote the grade's first rows into ``runs/signoff.csv``. Every bench run of the sign-off got
+the grade's link period from its design description (review row G1), as its command and log show
+for the workload that also drives the power check::
+
+    .../bench/obj/bench +verilator+seed+1 +test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +period_ns=0.625
+    [0.000 ns] clk_link period 0.6250 ns
+    FIGURE out_beats_per_kcycle 1000
+    FIGURE in_beats_per_kcycle 1000
+    BENCH PASS
+
+The power check read the workload's ``clk_link`` at 0.626 ns against the mode's 0.625 ns, since the
+simulator rounds the half period up to a whole picosecond. The project checks on the same block:
 routed checks and layout figures pass (``clk_link`` insertion 253.7 to 325.5 ps at SS, skew 38.2
 ps beyond the offsets, replay read +43.1/+23.4 ps and remap +34.3/+17.3 ps against +40/+21, hold
 buffers 3.67% of standard-cell area, SLVT 10.46% of cells), scan shift through 16 chains and
@@ -406,3 +417,6 @@ On OpenROAD's extraction the flow reads the routed block within 1 ps of the sign
 extraction stays 7 ps pessimistic at the final stage, which only reports. Placement and the global
 route read less than the sign-off on a netlist that later repair changes, and the scaled estimates
 of corr-3 made the routed result worse, so the stock estimates stay there.
+
+The picture ``runs/d2d_bridge_1600_glance.png`` is drawn by ``make grade`` (``flow/picture_glance.tcl``)
+from grade-4's final DEF.
