@@ -629,7 +629,7 @@ The grade ``d2d_bridge_1600`` runs ``clk_link`` at 1.6 GHz (625.0 ps) for a
 faster PHY, with ``clk_fab``, ``pclk`` and scan shift as before, and has
 release 1.2's function. It takes release 1.1's place: its outline, notch,
 ports, pin shapes and pin order equal release 1.1's final DEF (the
-sign-off's frozen check, run GRADE_RUN), and so do its bumps and its M6 to
+sign-off's frozen check, run signoff-13), and so do its bumps and its M6 to
 M9 grid. Inside, it is a new layout: synthesis, placement, clock trees and
 routing were done again at the new period, and the TX and RX arms carry
 extra M5 straps (specification, section "The 1.6 GHz grade"). A chip that
@@ -682,7 +682,7 @@ differ from release 1.2's, so the tester takes the grade's chain list
 (``build/d2d_bridge_1600/stitch/scan_chains.tsv``).
 
 The timing models have the same pins and arcs as release 1.2's
-(``make grade_compare_views``, run GRADE_RUN). Their tables differ
+(``make grade_compare_views``, run signoff-13). Their tables differ
 throughout, since the layout is new. At SS the largest moves are:
 
 .. list-table::

@@ -420,3 +420,37 @@ of corr-3 made the routed result worse, so the stock estimates stay there.
 
 The picture ``runs/d2d_bridge_1600_glance.png`` is drawn by ``make grade`` (``flow/picture_glance.tcl``)
 from grade-4's final DEF.
+
+Release 1.3: make signoff, run signoff-13, and CI, run ci-13
+------------------------------------------------------------
+
+``make signoff`` ran on a clean checkout beside the lock, from an empty build folder, at 10:44 on
+commit c84f3da. During release 1.1's sign-off, before any project check had started, the checkout
+was moved to 94c7654, which changes only the hand-off SDC writer and the hand-off checks
+(handoff-grade-1); every build and sign-off input is the same in both commits. The run took
+10,974 s and ended with exit status 0::
+
+    SIGNOFF PASS d2d_bridge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS d2d_bridge_feco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS d2d_bridge_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The final DEFs were a8de01fe (release 1.1), f78deaef (release 1.2) and a5be0d7b (the grade, as
+grade-4), and every project check of the three configurations passed (``project-checks``,
+``feco_project_checks`` and ``grade_project_checks``; no ``project check failed`` line). The
+grade's figures equal grade-4's. Release 1.1's and release 1.2's equal signoff-11's but for the RTL
+simulation time, 39.6 s and 33.9 s of the 40 s allowed, since their benches ran beside the other
+configuration's project checks. The record rows that the run wrote equal those committed from
+grade-4 and signoff-11.
+
+CI ran on a fresh clone of commit 89ebde0 with an empty HOME and environment (``.ci/run``), beside
+the grade's sign-off of signoff-13, and passed all eight steps in 1,475 s::
+
+    passed ci-bench
+    passed ci-random
+    passed ci-flow
+    passed ci-early
+    passed ci-sim
+    passed ci-equivalence
+    passed ci-grade
+    passed ci-model
+    8 passed, 0 failed

@@ -900,3 +900,23 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `The 1.6 GHz grade <grade.rst>`_
+   * - signoff-13
+     - 94c7654 (started on c84f3da)
+     - make signoff on a clean checkout, all three configurations: SIGNOFF PASS 28, 29 and 29 passed, every project check of each passes; DEFs a8de01fe, f78deaef, a5be0d7b
+     - +22.6 / +30.0 (1.2); +31.0 / +30.6 (grade)
+     - 0
+     - +7.9 (1.2); +6.4 (grade)
+     - n/a
+     - 0 (router), kit deck: pass
+     - 16,211 (grade, sign-off)
+     - `The 1.6 GHz grade <grade.rst>`_
+   * - ci-13
+     - 89ebde0
+     - clean-clone CI, eight steps with the grade's flow and equivalence, passed in 1,475 s beside a sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `The 1.6 GHz grade <grade.rst>`_

@@ -20,9 +20,13 @@ The specification, interface, link loops, integration notes and design review ar
 
 ## Targets and results
 
-The 1.5 GHz columns come from run signoff-11 (`make signoff` on a clean checkout of commit 21cba9c),
-the 1.6 GHz column from run GRADE_RUN. Each column is the whole sign-off of its configuration and
-the project's own checks on the same build, unless a cell names another run.
+Every column comes from run signoff-13: `make signoff` on a clean checkout of commit 94c7654 (started
+on c84f3da and moved to 94c7654, which changes only the hand-off SDC writer and checks, before any
+project check ran), which
+rebuilt all three configurations from the committed files (final DEFs a8de01fe, f78deaef and
+a5be0d7b, the first two as released), ran the whole sign-off of each and the project's checks on
+each. Each column is the sign-off and checks of its own configuration, unless a cell names another
+run; the 1.5 GHz figures equal those of signoff-11 but for the load-dependent simulation time.
 
 | target | specification | release 1.1, 1.5 GHz | release 1.2, 1.5 GHz | release 1.3, 1.6 GHz |
 |---|---|---|---|---|
@@ -46,7 +50,7 @@ the project's own checks on the same build, unless a cell names another run.
 | throughput, writes and reads both ways | 1000 beats per 1000 fabric cycles | 1000 | 1000 | 1000 |
 | coverage, lines and branches | 90% | 100% | 100% | 100% |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 20 | 29 / 20 | 29 / 20 |
-| RTL simulation of the twelve bench runs | at most 40 s | 26.8 s | 30.5 s | 35.3 s (26.2 s in grade-3) |
+| RTL simulation of the twelve bench runs | at most 40 s | 39.6 s | 33.9 s | 26.9 s |
 | scan shift, reset X, equivalence with the RTL | pass | pass | pass | pass |
 | hand-off views against the flat block | within tolerance | pass | pass | pass |
 | bench from random start states | pass | 24 of 24 | 24 of 24 | 24 of 24 |
@@ -75,7 +79,7 @@ The run records hold the detail: [runs/signoff.rst](runs/signoff.rst) for releas
 - The cause of release 1.2's moved `rx_data` input requirements was not traced to single nets.
 - The flow's placement and global-route estimates do not track the sign-off's extraction; only the grade's ECO stage reads it (run corr-3).
 - Mutant 10 survives in every configuration, because the register refuses every value that would set the mutated bit.
-- The bench runs take 26 to 37 s of the 40 s that the sign-off allows, depending on the machine's load (35.3 s for the grade in grade-4).
+- The bench runs take 26 to 40 s of the 40 s that the sign-off allows, depending on the machine's load (39.6 s for release 1.1 in signoff-13, beside the project checks).
 - The bench sees the link clock at 626 ps for 625 ps, since the simulator rounds the half period up.
 - ASAP7 has no LVS deck and the register files no layout; the sign-off traces metal to pins and takes the macros as their LEF.
 - The timing models cannot carry the reset and scan `-to` exceptions, and the LEF cannot state the L outline (integration notes).
@@ -89,7 +93,9 @@ with the floorplan, routed and layout checks, the early sign-off on the placed D
 and NAK-loop simulations on the routed netlist, equivalence of the final netlist, the bench from
 random start states, the 1.6 GHz grade's flow through detailed routing with its routed checks and
 equivalence, and the reference model's tests and the Murphi models beside the others. The last line
-counts the steps that passed and failed. CI_LINE
+counts the steps that passed and failed. Run ci-13, `.ci/run` with an empty HOME and environment on a
+fresh clone of commit 89ebde0, passed all eight steps in 1,475 s, beside a sign-off run; the
+commits after it change documents and run records only.
 
 | command | what it does |
 |---|---|
