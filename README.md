@@ -20,13 +20,12 @@ The specification, interface, link loops, integration notes and design review ar
 
 ## Targets and results
 
-Every column comes from run signoff-13: `make signoff` on a clean checkout of commit 94c7654 (started
-on c84f3da and moved to 94c7654, which changes only the hand-off SDC writer and checks, before any
-project check ran), which
+Every column comes from run signoff-13, `make signoff` on a clean checkout of commit 94c7654. It
 rebuilt all three configurations from the committed files (final DEFs a8de01fe, f78deaef and
-a5be0d7b, the first two as released), ran the whole sign-off of each and the project's checks on
-each. Each column is the sign-off and checks of its own configuration, unless a cell names another
-run; the 1.5 GHz figures equal those of signoff-11 but for the load-dependent simulation time.
+a5be0d7b, the first two as released) and ran the whole sign-off and the project's checks of each.
+The run started on c84f3da and was moved to 94c7654, which changes only the hand-off SDC writer and
+checks, before any project check ran. The 1.5 GHz figures equal those of signoff-11 but for the
+simulation time, which follows the machine's load.
 
 | target | specification | release 1.1, 1.5 GHz | release 1.2, 1.5 GHz | release 1.3, 1.6 GHz |
 |---|---|---|---|---|
