@@ -10,8 +10,8 @@ Every session sources ``flow/read_design.tcl`` as the stages do (SS and FF libra
 platform's wire values, the functional constraints) and then ``flow/timing_groups.tcl``, which
 writes the worst slack of each path group at each corner, split into register paths, paths from
 input ports and paths to output ports. The sessions ran in the flow's layout tool at 4 threads
-(``tools/tools.mk``) with ``IN_DB`` set to a stage database of
-``/var/cache/haridwar/clean_build/d2d_bridge``, and one session ran in OpenROAD on the sign-off's
+(``tools/tools.mk``) with ``IN_DB`` set to a stage database of signoff-11's clean build of
+release 1.1 (``build/d2d_bridge`` there), and one session ran in OpenROAD on the sign-off's
 own database. ``scripts/compare_spef.py`` compares two SPEF files net by net.
 
 Routed block
