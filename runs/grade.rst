@@ -454,3 +454,10 @@ the grade's sign-off of signoff-13, and passed all eight steps in 1,475 s::
     passed ci-grade
     passed ci-model
     8 passed, 0 failed
+
+The release bars on the grade's configuration ran on signoff-13's build (``make grade_release_run``,
+run release-13, 2,687 s), with nothing open in ``signoff/pending`` for the sign-off's keys::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS d2d_bridge_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+

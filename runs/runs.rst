@@ -920,3 +920,13 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `The 1.6 GHz grade <grade.rst>`_
+   * - release-13
+     - 94c7654 (build of signoff-13)
+     - release bars on the grade's configuration: SIGNOFF PASS, 30 passed, record 19 of 19
+     - +31.0 / +30.6
+     - 0
+     - +6.4
+     - n/a
+     - 0 (router), kit deck: pass
+     - 16,211 (sign-off)
+     - `The 1.6 GHz grade <grade.rst>`_

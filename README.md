@@ -62,7 +62,7 @@ simulation time, which follows the machine's load.
 | 1.0 | ca7df52 (signoff-8) | first whole sign-off of the routed block | SIGNOFF OPEN: power and drop unjudged, since the limits then counted 0 mW per register file |
 | 1.1 | 2ea5c69 (signoff-9; release bars, release-11) | the limits with 3 mW per register file; layout of 1.0 | SIGNOFF PASS |
 | 1.2 | 21cba9c (signoff-11; release bars, release-12) | the flush request at fabric clocks down to 100 MHz, as an ECO on 1.1's routed block | SIGNOFF PASS |
-| 1.3 | RELEASE_COMMIT (RELEASE_RUNS) | the 1.6 GHz grade, 1.2's function laid out again at 625 ps; 1.1 and 1.2 rebuild byte for byte | RELEASE_VERDICT |
+| 1.3 | 94c7654 (signoff-13; release bars, release-13) | the 1.6 GHz grade, 1.2's function laid out again at 625 ps; 1.1 and 1.2 rebuild byte for byte | SIGNOFF PASS for all three configurations, and the release bars on the grade |
 
 The run records hold the detail: [runs/signoff.rst](runs/signoff.rst) for releases 1.0 to 1.2,
 [runs/eco.rst](runs/eco.rst) for the ECO and [runs/grade.rst](runs/grade.rst) for the grade.
