@@ -360,7 +360,8 @@ and are not claimed here.
      - ``make signoff`` runs on one commit, and no configuration's bench,
        coverage or mutant checks share the machine with other work. Each
        configuration's bench time is recorded.
-     - the release 1.4 run of ``make signoff``
+     - run signoff-14 (on cf40ca2 from start to end; the twelve bench runs
+       took 22.9, 23.4, 22.9 and 24.7 s)
    * - P6
      - The 81% counts beats that carry a message, while the replay pins run
        on every beat of a DATA flit. If DATA flits left with fewer than four

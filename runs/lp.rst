@@ -509,10 +509,80 @@ Release bars on the block's own build, run release-lp-0
 It compares the figures with the record that signoff-lp-2 wrote. It does not stand in for the
 release run on the build of ``make signoff``.
 
+The release run, signoff-14 and release-14
+------------------------------------------
+
+``make signoff`` on a fresh clone of commit cf40ca2 with an empty build folder, from 20:38 to 00:20 UTC
+(3 h 42 min), on that commit from start to end. It cleaned and rebuilt all four configurations, ran
+the project's checks that read only the builds two at a time at 4 threads, then the whole sign-off of
+each configuration with ``--record``, one at a time with nothing else running, then the checks that
+read the sign-offs, and ``make bench_times``. It exited 0::
+
+    SIGNOFF PASS d2d_bridge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS d2d_bridge_feco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS d2d_bridge_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS d2d_bridge_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The final DEFs came out as a8de01fe (release 1.1), f78deaef (release 1.2), a5be0d7b (release 1.3)
+and 78ba551b (the power-recovered block), the same bytes as signoff-13 and signoff-lp-2, and
+``--record`` rewrote ``runs/signoff.csv`` with the same figures. Every project check of every
+configuration passed: bench from random starts 24 of 24 each, routed and layout checks, scan shift of
+16 chains (24,522 flops in release 1.1, 24,525 in 1.2 and 1.3, 24,526 in the block), reset X, the NAK
+loop (9 link cycles over 152 loops at 1.5 GHz; 10 over 163 in the grade), the equivalence checks,
+hand-off abstract, ports and timing (6 of 6 figures each), register-file power, the project's drop
+solve (1.1 and 1.2: 2.83% / 2.83%; 1.3: 2.47% / 2.84%; the block: 2.07% / 2.36%), and the block's
+timing models against release 1.2's (2,681 pins and 5,325 arcs in both, as on signoff-lp-2's build).
+
+.. list-table:: Each configuration's bench, coverage and mutant checks in signoff-14, each sign-off alone on the machine (``make bench_times``)
+   :header-rows: 1
+
+   * - configuration
+     - RTL simulation of the twelve bench runs
+     - margin to 40 s
+     - bench check
+     - coverage check
+     - mutant check
+   * - release 1.1 (``d2d_bridge``)
+     - 22.9 s
+     - 17.1 s
+     - 661 s
+     - 839 s
+     - 1,636 s
+   * - release 1.2 (``d2d_bridge_feco``)
+     - 23.4 s
+     - 16.6 s
+     - 767 s
+     - 875 s
+     - 1,538 s
+   * - release 1.3 (``d2d_bridge_1600``)
+     - 22.9 s
+     - 17.1 s
+     - 880 s
+     - 578 s
+     - 1,599 s
+   * - the block (``d2d_bridge_lp``)
+     - 24.7 s
+     - 15.3 s
+     - 955 s
+     - 1,021 s
+     - 1,835 s
+
+In signoff-13 the twelve bench runs of release 1.1 took 39.6 s beside another configuration's
+project checks; alone they take 22.9 s.
+
+Then ``make lp_release_run`` on the same build (run release-14)::
+
+    SIGNOFF PASS d2d_bridge_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It ran from 00:21 to 01:02 UTC (2,532 s for the longest group) and compared the figures with the record
+that signoff-14 wrote: record 19 of 19 items, goals 4 of 4 (power at most 220.0 mW). The
+equivalence group compares with ``scan_en`` held at 0 and leaves 106 of 77,534 compare points to
+20,000 random cycles; the mutant group lists survivors 9, 11, 16 and 91, as in signoff-lp-2.
+
 What did not run
 ----------------
 
-``make signoff`` of all four configurations on a clean checkout, with each configuration's bench time
-printed by ``make bench_times``, and the release bars on that run's build have not run; release 1.4
-waits for them. The sign-offs above ran alone while their bench, coverage and mutant checks ran;
-the project's checks and the rebuilds ran after those had ended.
+The release bars of releases 1.1 to 1.3 were not run again on this build (release-11, release-12 and
+release-13 passed on their own builds, and this run rebuilt the same DEFs). The idle power runs were
+not repeated on this build; their figures come from idle-1 and idle-3, idle-3 on signoff-lp-2's
+build, which has the same final DEF.

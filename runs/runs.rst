@@ -1090,3 +1090,23 @@ deck runs in the whole sign-off.
      - 0 (router), kit deck: pass
      - 16,112 (sign-off)
      - `The power-recovered block <lp.rst>`_
+   * - signoff-14
+     - cf40ca2
+     - make signoff on a fresh clone, all four configurations: SIGNOFF PASS 28, 29, 29 and 29 passed, every project check of each passes; DEFs a8de01fe, f78deaef, a5be0d7b, 78ba551b; twelve bench runs 22.9, 23.4, 22.9 and 24.7 s, each sign-off alone
+     - +22.6 / +30.0 (1.2); +31.0 / +30.6 (grade); +20.0 / +16.9 (block)
+     - 0
+     - +7.9 (1.2); +6.4 (grade); +6.1 (block)
+     - n/a
+     - 0 (router), kit deck: pass
+     - 16,112 (block, sign-off)
+     - `The power-recovered block <lp.rst>`_
+   * - release-14
+     - cf40ca2 (build of signoff-14)
+     - release bars on the power-recovered block's configuration: SIGNOFF PASS, 30 passed, record 19 of 19, goals 4 of 4
+     - +20.0 / +16.9
+     - 0
+     - +6.1
+     - n/a
+     - 0 (router), kit deck: pass
+     - 16,112 (sign-off)
+     - `The power-recovered block <lp.rst>`_

@@ -12,7 +12,7 @@ on an L beside the PHY, which takes the notch at the south-east corner.
 The block comes in two speed grades with the same ports, pins and outline: the link clock at 1.5 GHz
 (releases 1.1 and 1.2, `signoff/d2d_bridge.toml` and `signoff/d2d_bridge_feco.toml`) and at 1.6 GHz
 (the grade `d2d_bridge_1600`, `signoff/d2d_bridge_1600.toml`, release 1.3). The power-recovered block
-`d2d_bridge_lp` (`signoff/d2d_bridge_lp.toml`, the candidate for release 1.4) has release 1.2's
+`d2d_bridge_lp` (`signoff/d2d_bridge_lp.toml`, release 1.4) has release 1.2's
 function at 1.5 GHz with a clock gate on each of the 36 register-file clock pins, and draws 204.4 mW
 in the sign-off's workload against 236.3 mW.
 
@@ -23,17 +23,15 @@ The specification, interface, link loops, integration notes and design review ar
 
 ## Targets and results
 
-The columns of releases 1.1 to 1.3 come from run signoff-13, `make signoff` on a clean checkout of
-commit 94c7654. It rebuilt all three configurations from the committed files (final DEFs a8de01fe,
-f78deaef and a5be0d7b, the first two as released) and ran the whole sign-off and the project's checks
-of each. The run started on c84f3da and was moved to 94c7654, which changes only the hand-off SDC
-writer and checks, before any project check ran. The column of 1.4 comes from run signoff-lp-2, the
-whole sign-off of the power-recovered block alone on its build of commit fbf7740 (final DEF
-78ba551b), and from the project's checks on that build; the clean `make signoff` of all four
-configurations has not run yet. The three released DEFs rebuild byte for byte from a fresh clone
-of that commit (run rebuild-5).
+All columns come from run signoff-14, `make signoff` on a fresh clone of commit cf40ca2 with an
+empty build folder, on that commit from start to end. It rebuilt all four configurations from the
+committed files (final DEFs a8de01fe, f78deaef, a5be0d7b and 78ba551b, the first three as released,
+the last as in signoff-lp-2), ran the project's checks of each, and the whole sign-off of each with
+nothing else on the machine; every figure equals that of signoff-13 and signoff-lp-2 except the bench
+times. The release bars then passed on the power-recovered block's configuration (run release-14).
+The idle power figures come from runs idle-1 and idle-3.
 
-| target | specification | release 1.1, 1.5 GHz | release 1.2, 1.5 GHz | release 1.3, 1.6 GHz | 1.4 candidate, power-recovered, 1.5 GHz |
+| target | specification | release 1.1, 1.5 GHz | release 1.2, 1.5 GHz | release 1.3, 1.6 GHz | release 1.4, power-recovered, 1.5 GHz |
 |---|---|---|---|---|---|
 | `clk_link` period | 666.6 / 625.0 ps | 666.6 ps | 666.6 ps | 625.0 ps | 666.6 ps |
 | power in the sign-off's workload (3 mW per register file; 3.2 at 1.6 GHz) | at most 220.0 mW for 1.4 | 236.3 mW | 236.3 mW | 251.1 mW | 204.4 mW |
@@ -56,7 +54,7 @@ of that commit (run rebuild-5).
 | throughput, writes and reads both ways | 1000 beats per 1000 fabric cycles | 1000 | 1000 | 1000 | 1000 |
 | coverage, lines and branches | 90% | 100% | 100% | 100% | 100% |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 20 | 29 / 20 | 29 / 20 | 27 (1 more proved equivalent) / 19 |
-| RTL simulation of the twelve bench runs | at most 40 s | 39.6 s | 33.9 s | 26.9 s | 23.6 s |
+| RTL simulation of the twelve bench runs, each sign-off alone | at most 40 s | 22.9 s | 23.4 s | 22.9 s | 24.7 s |
 | scan shift, reset X, equivalence with the RTL | pass | pass | pass | pass | pass |
 | hand-off views against the flat block | within tolerance | pass | pass | pass | pass |
 | bench from random start states | pass | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
@@ -71,7 +69,7 @@ of that commit (run rebuild-5).
 | 1.1 | 2ea5c69 (signoff-9; release bars, release-11) | the limits with 3 mW per register file; layout of 1.0 | SIGNOFF PASS |
 | 1.2 | 21cba9c (signoff-11; release bars, release-12) | the flush request at fabric clocks down to 100 MHz, as an ECO on 1.1's routed block | SIGNOFF PASS |
 | 1.3 | 94c7654 (signoff-13; release bars, release-13) | the 1.6 GHz grade, 1.2's function laid out again at 625 ps; 1.1 and 1.2 rebuild byte for byte | SIGNOFF PASS for all three configurations, and the release bars on the grade |
-| 1.4 (candidate) | fbf7740 (signoff-lp-2) | the power-recovered block, 1.2's function with gated register-file clocks, laid out again at 1.5 GHz; 1.1 to 1.3 rebuild byte for byte | SIGNOFF PASS of the block on its own (29 passed); the clean `make signoff` of all four configurations and the release bars have not run |
+| 1.4 | cf40ca2 (signoff-14; release bars, release-14) | the power-recovered block, 1.2's function with gated register-file clocks, laid out again at 1.5 GHz; 1.1 to 1.3 rebuild byte for byte | SIGNOFF PASS for all four configurations, and the release bars on the power-recovered block |
 
 The run records hold the detail: [runs/signoff.rst](runs/signoff.rst) for releases 1.0 to 1.2,
 [runs/eco.rst](runs/eco.rst) for the ECO, [runs/grade.rst](runs/grade.rst) for the grade and
@@ -79,7 +77,6 @@ The run records hold the detail: [runs/signoff.rst](runs/signoff.rst) for releas
 
 ## Open items
 
-- Release 1.4: `make signoff` of all four configurations on a clean checkout, with each configuration's bench time, and the release bars on the power-recovered block have not run; its figures come from its own sign-off (signoff-lp-2).
 - The power-recovered block's port skew on `clk_fab` is 29.0 ps of its 41.7 ps budget, against 16.1 ps in release 1.2.
 - Three mutants of the power-recovered block survive that change power only (a replay gate opened on more edges); the sign-off draws them in a netlist without the RTL's assertion and did not prove them equivalent.
 - The ECO stage of the power-recovered block repairs the PHY inputs' hold with a 12 ps margin, since the sign-off picks the port budgets' reference register in its FF session differently from the layout (run lp-1).
@@ -94,7 +91,7 @@ The run records hold the detail: [runs/signoff.rst](runs/signoff.rst) for releas
 - The cause of release 1.2's moved `rx_data` input requirements was not traced to single nets.
 - The flow's placement and global-route estimates do not track the sign-off's extraction; only the ECO stages of the grade and the power-recovered block read it (run corr-3).
 - Mutant 10 survives in every configuration, because the register refuses every value that would set the mutated bit.
-- The bench runs take 26 to 40 s of the 40 s that the sign-off allows, depending on the machine's load (39.6 s for release 1.1 in signoff-13, beside the project checks); `make signoff` now runs each sign-off with nothing beside it.
+- The twelve bench runs take 22.9 to 24.7 s of the 40 s that the sign-off allows with each sign-off alone on the machine (signoff-14), and took up to 39.6 s beside other work (release 1.1 in signoff-13); `make signoff` runs each sign-off alone.
 - The bench sees the link clock at 626 ps for 625 ps, since the simulator rounds the half period up.
 - ASAP7 has no LVS deck and the register files no layout; the sign-off traces metal to pins and takes the macros as their LEF.
 - The timing models cannot carry the reset and scan `-to` exceptions, and the LEF cannot state the L outline (integration notes).
