@@ -579,6 +579,13 @@ that signoff-14 wrote: record 19 of 19 items, goals 4 of 4 (power at most 220.0 
 equivalence group compares with ``scan_en`` held at 0 and leaves 106 of 77,534 compare points to
 20,000 random cycles; the mutant group lists survivors 9, 11, 16 and 91, as in signoff-lp-2.
 
+Continuous integration on the release commit, run ci-15
+-------------------------------------------------------
+
+``.ci/run`` with an empty HOME and environment on a fresh clone of cf40ca2, started after
+release-14 had ended: 8 passed, 0 failed, in 1,387 s (ci-bench, ci-random, ci-flow, ci-early,
+ci-sim, ci-equivalence, ci-lp, ci-model).
+
 What did not run
 ----------------
 

@@ -1110,3 +1110,13 @@ deck runs in the whole sign-off.
      - 0 (router), kit deck: pass
      - 16,112 (sign-off)
      - `The power-recovered block <lp.rst>`_
+   * - ci-15
+     - cf40ca2
+     - clean-clone CI on the commit of release 1.4's figures, after the release run: eight steps passed in 1,387 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `The power-recovered block <lp.rst>`_

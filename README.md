@@ -106,9 +106,9 @@ and NAK-loop simulations on the routed netlist, equivalence of the final netlist
 random start states, the power-recovered block's flow through detailed routing with its routed
 checks and equivalence, and the reference model's tests and the Murphi models beside the others. The
 1.6 GHz grade's flow is left to `make signoff`, since three flows do not fit in 30 minutes. The last
-line counts the steps that passed and failed. Run ci-14, `.ci/run` with an empty HOME and environment
-on a fresh clone of commit fbf7740, passed all eight steps in 1,212 s; the commits after it change
-documents and run records only.
+line counts the steps that passed and failed. Run ci-15, `.ci/run` with an empty HOME and environment
+on a fresh clone of commit cf40ca2 (release 1.4's figures), passed all eight steps in 1,387 s; the
+commits after it change documents and run records only.
 
 | command | what it does |
 |---|---|
