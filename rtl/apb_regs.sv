@@ -277,8 +277,8 @@ module apb_regs
   assign apb_pslverr = slverr_q;
   assign apb_prdata = prdata_q;
 
-  // Handshake, pclk side: load the configuration bus one cycle before the
-  // request so that it is stable whenever the link side sees the request.
+  // Handshake, pclk side: the bus loads on the edge that raises the request, and the link side reads
+  // it only after the request's two-flop synchronizer, over a path bounded to one link period.
   typedef enum logic [1:0] {
     HS_IDLE,
     HS_LOAD,
