@@ -116,7 +116,7 @@ The rates and several margins depend on it, as the table shows.
      - *P* up to 50 link cycles
    * - no replay on an error-free link with REPLAY_TIMEOUT at its minimum
        (64)
-     - *P* up to 20 link cycles, and any *P* above at the reset value (512)
+     - *P* up to 19 link cycles, and any *P* above at the reset value (512)
    * - a side that goes down stays quiet (128 link cycles) for longer than a
        link round trip
      - *P* up to 54 link cycles

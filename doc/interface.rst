@@ -111,8 +111,8 @@ PHY ports
      - beat
 
 All six are on ``clk_link``. A flit is four beats in consecutive cycles with
-``tx_sof`` on beat 0, and ``tx_valid`` is 0 in an idle cycle. There is no
-ready, because the PHY takes a beat in every cycle. The PHY delivers ``rx_``
+``tx_sof`` on beat 0. ``tx_valid`` and ``tx_sof`` are 0 in an idle cycle.
+There is no ready, because the PHY takes a beat in every cycle. The PHY delivers ``rx_``
 in the same shape. The value of ``tx_data`` while ``tx_valid`` is 0 has no
 meaning. On ``rx_`` a valid beat without ``rx_sof`` outside a flit is ignored,
 and a flit cut short by an idle cycle or a new ``rx_sof`` is discarded without
@@ -163,9 +163,13 @@ EXOKAY, SLVERR and DECERR. ``bid`` and ``rid`` return the ID of the request.
 A W beat is taken only for an AW that was accepted at an earlier clock edge.
 While no such AW has W beats left to take, ``wready`` is 0. ``awready`` and
 ``arready`` are 0 while ``REMAP_DEPTH`` writes or reads are outstanding at this
-port, and while the fabric side is not up (see `Reset and drain`_). The ready
-inputs ``bready`` and ``rready`` act on the output registers in the same cycle,
-so a stream with ready held high sees one beat per cycle.
+port, and while the fabric side is not up (see `Reset and drain`_). After the
+third ``clk_link`` edge that samples ``rst_link_n`` low, or the second after
+the edge that samples the last beat of a CRC-good INIT with heard = 0 on
+``rx_``, ``awready`` and ``arready`` fall by the third ``clk_fab`` edge (the
+fourth if the fabric side's synchronizer resolves late), and a request taken
+before then is answered in the drain. The ready inputs ``bready`` and
+``rready`` act on the output registers in the same cycle, so a stream with ready held high sees one beat per cycle.
 
 
 AXI4 master port
@@ -267,7 +271,8 @@ PSLVERR = 1 and leaves the register unchanged. A value is never clamped or
 stored in part. For example, a reserved share of 64 or more can never be held,
 because the other reserved share is at least 1, so a write of 0x00004001 to
 CREDIT_DATA is refused. Unlisted bits read as 0 and ignore writes. PREADY may be low for a few cycles of an access phase, so a
-testbench must accept wait states, but the present design inserts none.
+testbench must accept wait states, and the present design inserts one in
+every access.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +308,8 @@ testbench must accept wait states, but the present design inserts none.
    * - 0x014
      - CRC_ERRORS
      - RO
-     - [15:0] received flits with bad CRC, saturating
+     - [15:0] received flits with bad CRC, in every state of the link,
+       saturating
    * - 0x018
      - SEQ_ERRORS
      - RO
@@ -311,7 +317,8 @@ testbench must accept wait states, but the present design inserts none.
    * - 0x01C
      - NAK_REPLAYS
      - RO
-     - [15:0] replay rewinds on a new far NAK count, saturating
+     - [15:0] replay rewinds on a new far NAK count, one for each new count
+       also when nothing is unacknowledged, saturating
    * - 0x020
      - TIMEOUT_REPLAYS
      - RO
@@ -324,16 +331,17 @@ testbench must accept wait states, but the present design inserts none.
 The credit registers are the sizes that this die offers the far die for its
 inbound crossing. A four-phase handshake between ``pclk`` and ``clk_link`` runs
 all the time, and each round copies the configuration to the link domain and
-brings back a snapshot of the counters and status. A round takes about 10
-``pclk`` cycles. The credit sizes are latched when the next INIT exchange
+brings back a snapshot of the counters and status. A round takes 7 ``pclk``
+cycles, so a write reaches the link domain within 8 ``pclk`` cycles of its
+PREADY. The credit sizes are latched when the next INIT exchange
 starts, so a change takes effect at the next link initialization, and
 REPLAY_TIMEOUT takes effect when its copy arrives. The link-domain copy follows
 ``presetn``, not ``rst_link_n``, so a link reset keeps the configured values.
 
 The counters and STATUS bits [0] and [2] live in the link domain and are
-cleared only by ``rst_link_n``. A read returns the last snapshot, which can be
-about one round old. LINK_RESTARTS counts every exit from UP except the one of
-``rst_link_n`` itself, which clears the counter.
+cleared only by ``rst_link_n``. A read returns the last snapshot, which is at
+most 10 ``pclk`` cycles old at its PREADY. LINK_RESTARTS counts every exit
+from UP except the one of ``rst_link_n`` itself, which clears the counter.
 
 
 Flit format
@@ -355,7 +363,8 @@ one message slot and ``beat[191:0]`` carries control bits. A flit is beats 0 to
      - 1 INIT, 2 DATA, 3 CTRL
    * - [2]
      - heard
-     - INIT: the sender has received an INIT
+     - INIT: the sender has received an INIT. 0 in DATA and CTRL flits, and
+       ignored there.
    * - [10:3]
      - seq
      - DATA: sequence number, else 0
@@ -415,7 +424,9 @@ A slot is ``{type[2:0], kind, payload[315:0]}``. The type is 0 empty, 1 AW,
 2 W, 3 AR, 4 R and 5 B. ``kind`` is meaningful for W and R only (0 reserved
 credit, 1 shared credit) and is 0 for other types. The payload is aligned to
 bit 0 and its unused bits are 0. A DATA flit carries at least one message,
-CTRL and INIT flits carry none, and a slot holds at most one message.
+CTRL and INIT flits carry none, and a slot holds at most one message. Any slot
+of a DATA flit may be empty, and the receiver takes the messages of all four
+slots in slot order.
 
 .. list-table:: Payload layouts
    :header-rows: 1
@@ -506,14 +517,16 @@ accepted, and is 255 right after link-up. On the first bad CRC, or the first
 CRC-good DATA flit ahead of the expected number, the receiver counts one error
 event (NAK plus 1, modulo 4) and then drops every DATA flit until the expected
 number arrives. Further bad flits while dropping count no new event, so a
-repeated header never rewinds the sender twice. The control fields of every
+repeated header never rewinds the sender twice. Error events are counted from
+the time the side sends INIT with heard = 1. The control fields of every
 CRC-good flit are used even while dropping, so two sides that NAK each other at
 the same time both recover.
 
 The sender retires replay entries up to each received ACK, and ignores an ACK
 that does not lie within its stored flits. It rewinds to the oldest
 unacknowledged flit on a new far NAK count, or when REPLAY_TIMEOUT link cycles
-pass with flits unacknowledged and no ACK progress. A replay sends the
+pass with flits unacknowledged and no ACK progress. Every rewind also
+restarts this count. A replay sends the
 flits from the oldest unacknowledged one in order, with freshly sampled fields.
 
 The first replayed beat appears on ``tx_`` within 10 link cycles of the last
@@ -522,7 +535,8 @@ cycle by cycle in "Link loops".
 
 A CTRL flit is scheduled on a new far NAK count, on a CRC-good DATA flit whose
 sequence number is behind the expected one, when the ACK, NAK or credit values
-have changed since they were last sent, and after at most 64 idle TX cycles
+have changed since they were last sent, and after 64 idle cycles of the TX
+issue stage, so that ``tx_`` is never idle for more than 65 cycles in a row
 while the link is up. At each flit boundary the TX side picks a replay flit
 first, then a ready new DATA flit, then a scheduled CTRL flit, and otherwise
 leaves the cycle idle.
@@ -630,7 +644,9 @@ run the handshake as follows:
        all. Per-ID order of responses is kept. The port is idle when nothing
        is outstanding and no response is pending.
    * - ``m_axi_``
-     - No new request is taken from the inbound crossing. An AW or AR already
+     - No new request is taken from the inbound crossing. Requests taken from
+       it before the drain began are still presented, and a write among them
+       has WSTRB 0 beats only. An AW or AR already
        presented stays presented until accepted. A started write burst (AW
        presented) is finished with WSTRB 0 up to its AWLEN+1 beats and WLAST.
        ``bready`` and ``rready`` are 1, and B and R are taken and dropped,

@@ -223,8 +223,19 @@ ACK register (1 and 5), and two cycles to retire. That is 2 *P* + 17 to
 A flit holds its place in the 32-flit window from the start of its packer
 frame, 8 cycles before its beat 0 is on ``tx_``, until it is retired, which is
 2 *P* + 25 to 2 *P* + 28 cycles. Thirty-two flits take 128 cycles to send, so
-the window never stalls new DATA for *P* up to 50. The replay timer runs from
-the moment a flit is completely stored, 3 cycles before its beat 0 is sent, so
-REPLAY_TIMEOUT must exceed 2 *P* + 23 to avoid replays on an error-free link.
-The reset value (512) does for any such *P*, and the minimum (64) does for *P*
-up to 20.
+the window never stalls new DATA for *P* up to 50.
+
+The replay timer starts when a flit is completely stored while no other flit is
+unacknowledged. That is 3 cycles before its beat 0 is in the TX port register,
+or up to 6 when the issue stage has just started another flit (a CTRL flit,
+say) and the new one waits for the next flit boundary. The timer fires
+REPLAY_TIMEOUT cycles after it starts, and an ACK applied in that cycle or
+earlier stops it. The sender applies an ACK 3 cycles after the last beat of its
+flit is in the RX port register (the check, the field register and the pending
+register), which is 2 *P* + 16 to 2 *P* + 19 cycles after beat 0 of the DATA
+flit was in the TX port register. REPLAY_TIMEOUT must therefore be at least
+2 *P* + 25 to avoid replays on an error-free link. The reset value (512) does
+for any such *P*, and the minimum (64) does for *P* up to 19. At *P* = 20 a
+flit that waited for a boundary, acknowledged by a far die at the slow end of
+its 9 to 12 cycles, is rewound by the timer one cycle before its ACK is
+applied.

@@ -144,8 +144,9 @@ are in "Link loops", with the PHY latency *P* in link cycles each way and
        ignore it.
    * - REPLAY_TIMEOUT
      - 512 at reset, 64 at least
-     - It must exceed 2 *P* + 23 link cycles to avoid replays on an
-       error-free link, which 64 does for *P* up to 20.
+     - It must be at least 2 *P* + 25 link cycles to avoid replays on an
+       error-free link, which 64 is for *P* up to 19 ("Link loops", section
+       "ACK round trip").
    * - NAK loop
      - 9 of 10 link cycles
      - Counted edge by edge in "Link loops". The testbench reads it as 10, so
