@@ -66,13 +66,30 @@ foreach lib_cell [get_lib_cells */*] {
 # A leaf (port, register, clock gate or macro output) gets the same random word in both netlists.
 # Only scan_en is held at 0, as in the equivalence checks. test_mode stays random, because a net
 # that equals another only with test_mode low (a reset without its test bypass) is not that net.
+# Half the patterns are uniform. A quarter hold every leaf mostly at 1 and a quarter mostly at 0
+# (1 in 32), so that wide compares, CAM hits and all-zero counts also take both values.
 set leaf_words {}
+proc random_word {} {
+    set word 0
+    for {set part 0} {$part < $::pattern_bits / 16} {incr part} {
+        set word [expr {($word << 16) | int(rand() * 65536)}]
+    }
+    return $word
+}
+set quarter [expr {$pattern_bits / 4}]
+set mostly_one_lanes [expr {((1 << $quarter) - 1) << (2 * $quarter)}]
+set mostly_zero_lanes [expr {((1 << $quarter) - 1) << (3 * $quarter)}]
+set uniform_lanes [expr {(1 << (2 * $quarter)) - 1}]
 proc leaf_word {key} {
     if {![dict exists $::leaf_words $key]} {
-        set word 0
-        for {set part 0} {$part < $::pattern_bits / 16} {incr part} {
-            set word [expr {($word << 16) | int(rand() * 65536)}]
+        set uniform [random_word]
+        set ones [random_word]
+        set zeros [random_word]
+        for {set draw 1} {$draw < 5} {incr draw} {
+            set ones [expr {$ones | [random_word]}]
+            set zeros [expr {$zeros & [random_word]}]
         }
+        set word [expr {($uniform & $::uniform_lanes) | ($ones & $::mostly_one_lanes) | ($zeros & $::mostly_zero_lanes)}]
         if {$key eq "port:scan_en"} { set word 0 }
         dict set ::leaf_words $key $word
     }
@@ -252,8 +269,8 @@ proc old_word {net} {
 }
 
 # Proof of two nets' equality
-# Both fan-in cones are written as Verilog over the same leaves, with scan_en held at 0, and a SAT
-# miter in Yosys proves them equal. A cone above the size limit, an open input or a time-out
+# Both fan-in cones are written as Verilog over the same leaves, with scan_en held at 0, Yosys
+# builds their miter, and ABC proves it unsatisfiable. A cone above the size limit, an open input or a time-out
 # leaves the pair undecided, and an undecided pair is treated as unequal.
 set proof_dir $out_dir/proofs
 file delete -force $proof_dir
@@ -283,7 +300,7 @@ proc cone_gate {master pin operands} {
     return $id
 }
 proc new_cone_net {net} {
-    if {[dict exists $::cone_ids $net]} { return [dict get $::cone_ids $net] }
+    if {[dict exists $::cone_ids new:$net]} { return [dict get $::cone_ids new:$net] }
     set driver [dict get $::new_driver $net]
     if {[lindex $driver 0] eq "port"} {
         set id [leaf_id port:$net]
@@ -297,13 +314,19 @@ proc new_cone_net {net} {
             set id [cone_gate $master $pin [lmap input $inputs { new_cone_net [dict get $pins $input] }]]
         }
     }
-    dict set ::cone_ids $net $id
+    dict set ::cone_ids new:$net $id
     return $id
 }
 proc old_cone_net {net} {
     if {$net eq "NULL"} { return -code error -errorcode {ECO UNDECIDED} "an open input in the database" }
     set key [$net getName]
-    if {[dict exists $::cone_ids $key]} { return [dict get $::cone_ids $key] }
+    if {[dict exists $::cone_ids old:$key]} { return [dict get $::cone_ids old:$key] }
+    # A net of the database that a rectification replaces reads the netlist's net instead
+    if {[dict exists $::cone_substitution $key]} {
+        set id [new_cone_net [dict get $::cone_substitution $key]]
+        dict set ::cone_ids old:$key $id
+        return $id
+    }
     lassign [net_driver $net] kind driver
     if {$kind eq ""} { return -code error -errorcode {ECO UNDECIDED} "net $key without a driver" }
     if {$kind eq "port"} {
@@ -319,9 +342,10 @@ proc old_cone_net {net} {
             set id [cone_gate $master $pin [lmap input $inputs { old_cone_net [[$inst findITerm $input] getNet] }]]
         }
     }
-    dict set ::cone_ids $key $id
+    dict set ::cone_ids old:$key $id
     return $id
 }
+set cone_substitution {}
 proc cone_module {walker net} {
     set ::cone_lines {}
     set ::cone_ids {}
@@ -330,21 +354,44 @@ proc cone_module {walker net} {
     lappend ::cone_lines "  assign y = $output;"
     return [join $::cone_lines \n]
 }
-# Returns proved, refuted or undecided, with the reason of an undecided pair
-proc prove_equal {new_net old_net} {
+# A pair's miter is built by Yosys and proved by ABC, whose SAT sweeping decides two large cones (a
+# CAM compare, say) in a fraction of a second, where a plain SAT call on the same miter ran out of
+# time. Pairs run in parallel, one job a thread.
+set proof_jobs 8
+set file [open $proof_dir/prove.sh w]
+puts $file {yosys -q -l "$1.log" -s "$1.ys" > /dev/null 2>&1 || { echo "no miter" > "$1.abc"; exit 0; }}
+puts $file "timeout $proof_timeout yosys-abc -c \"read_aiger \$1.aig; strash; iprove\" > \"\$1.abc\" 2>&1"
+puts $file {echo $? > "$1.status"}
+close $file
+
+# Writes the pair's files and returns {pair NAME}, or the verdict where no solver is needed. The
+# revised cone is the database's net, or a script that writes it and returns its output.
+proc write_pair {new_net old_net {revised_script ""}} {
     set ::cone_leaves {}
     try {
         set golden [cone_module new_cone_net $new_net]
-        set revised [cone_module old_cone_net $old_net]
+        if {$revised_script eq ""} {
+            set revised [cone_module old_cone_net $old_net]
+        } else {
+            set ::cone_lines {}
+            set ::cone_ids {}
+            set ::cone_size 0
+            set output [uplevel #0 $revised_script]
+            lappend ::cone_lines "  assign y = $output;"
+            set revised [join $::cone_lines \n]
+        }
     } trap {ECO UNDECIDED} message {
-        dict incr ::proof_verdicts undecided
-        return "undecided, $message"
+        return [list verdict "undecided, $message"]
+    }
+    # A cone without leaves is a constant, and its signature is its exact value
+    if {[dict size $::cone_leaves] == 0 && $revised_script eq ""} {
+        return [list verdict [expr {[new_word $new_net] == [old_word $old_net] ? "proved" : "refuted"}]]
     }
     set name [format %s/pair_%d $::proof_dir [incr ::proof_count]]
     set ports [lmap id [lsort -dictionary [dict keys $::cone_leaves]] { set id "input wire $id" }]
     lappend ports "output wire y"
     set file [open $name.v w]
-    puts $file "// $new_net of the netlist against [$old_net getName] of the database"
+    puts $file "// $new_net of the netlist against [expr {$revised_script eq "" ? "[$old_net getName] of the database" : $revised_script}]"
     foreach id [lsort -dictionary [dict keys $::cone_leaves]] { puts $file "// $id [dict get $::cone_leaves $id]" }
     puts $file "`default_nettype none"
     foreach module {golden revised} body [list $golden $revised] {
@@ -352,30 +399,91 @@ proc prove_equal {new_net old_net} {
     }
     close $file
     set file [open $name.ys w]
-    puts $file "read_verilog $name.v\nmiter -equiv -flatten -make_outputs golden revised miter\nhierarchy -top miter"
-    puts $file "sat -verify -prove trigger 0 -timeout $::proof_timeout miter"
+    puts $file "read_verilog $name.v\nmiter -equiv -flatten golden revised miter\nhierarchy -top miter"
+    puts $file "flatten\ntechmap\nopt_clean\naigmap\nwrite_aiger -zinit $name.aig"
     close $file
-    file delete $name.log
-    catch { exec yosys -q -l $name.log -s $name.ys }
-    set file [open $name.log]
+    return [list pair $name]
+}
+
+proc run_pairs {names} {
+    if {![llength $names]} return
+    set file [open $::proof_dir/pairs.txt w]
+    puts $file [join $names \n]
+    close $file
+    exec xargs -P $::proof_jobs -n 1 sh $::proof_dir/prove.sh < $::proof_dir/pairs.txt
+}
+
+proc pair_verdict {name} {
+    if {![file exists $name.abc]} { error "functional_eco: no solver output for $name.v" }
+    set file [open $name.abc]
     set log [read $file]
     close $file
-    if {[string match "*no model found: SUCCESS!*" $log]} {
-        set verdict proved
-    } elseif {[string match "*model found: FAIL!*" $log]} {
-        set verdict refuted
-    } elseif {[string match "*TIMEOUT!*" $log]} {
-        set verdict "undecided, the solver's time-out"
-    } else {
-        error "functional_eco: Yosys gave no verdict on $name.v"
-    }
+    set status [expr {[file exists $name.status] ? [string trim [exec cat $name.status]] : ""}]
+    if {[regexp {\mUNSATISFIABLE\M} $log]} { return proved }
+    if {[regexp {\mSATISFIABLE\M} $log]} { return refuted }
+    if {$status eq "124"} { return "undecided, the solver's time-out" }
+    error "functional_eco: the solver gave no verdict on $name.v"
+}
+
+proc count_verdict {verdict} {
     dict incr ::proof_verdicts [lindex [split $verdict ,] 0]
     return $verdict
 }
 
-# Changed endpoints: a signature that differs, or an endpoint of a new register
+# Returns proved, refuted or undecided, with the reason of an undecided pair
+proc prove_equal {new_net old_net} {
+    lassign [write_pair $new_net $old_net] kind value
+    if {$kind eq "verdict"} { return [count_verdict $value] }
+    run_pairs [list $value]
+    return [count_verdict [pair_verdict $value]]
+}
+
+# Netlist nets against revised cones that scripts write, proved together: proved only if all are
+proc prove_all {pairs} {
+    set names {}
+    set verdicts {}
+    foreach {new_net script} $pairs {
+        lassign [write_pair $new_net "" $script] kind value
+        if {$kind eq "verdict"} { lappend verdicts [count_verdict $value] } else { lappend names $value }
+    }
+    run_pairs $names
+    foreach name $names { lappend verdicts [count_verdict [pair_verdict $name]] }
+    foreach verdict $verdicts { if {$verdict ne "proved"} { return $verdict } }
+    return proved
+}
+
+# Revised cones of the rectifications: the database's endpoint net and one gate, and the database's
+# endpoint net with one net replaced
+proc gate_revised {old_name kind net} {
+    set a [old_cone_net [$::block findNet $old_name]]
+    set b [new_cone_net $net]
+    if {[string match *_inverted $kind]} { set b "~$b" }
+    set operator [expr {[string match and* $kind] ? "&" : "|"}]
+    set id "n[incr ::cone_size]"
+    lappend ::cone_lines "  wire $id = $a $operator $b;"
+    return $id
+}
+proc substituted_revised {old_name net_m net_x} {
+    set ::cone_substitution [dict create $net_m $net_x]
+    try {
+        return [old_cone_net [$::block findNet $old_name]]
+    } finally {
+        set ::cone_substitution {}
+    }
+}
+
+# Changed endpoints: a signature that differs, or an endpoint of a new register. Equal signatures
+# with too few ones or zeros (a wide compare, say) can hide a change that random patterns never
+# reach, so those endpoints are proved, and one that is not proved equal counts as changed.
+set balance_bits 16
+proc balanced {word} {
+    set ones [string length [string map {0 ""} [format %llb $word]]]
+    expr {$ones >= $::balance_bits && $ones <= $::pattern_bits - $::balance_bits}
+}
 set changed {}
 set compared 0
+set unbalanced {}
+set pending {}
 dict for {key net} $new_endpoints {
     if {![dict exists $old_endpoints $key]} {
         set register [regsub {/[^/]*$} $key {}]
@@ -386,13 +494,223 @@ dict for {key net} $new_endpoints {
     set object [dict get $old_endpoints $key]
     set old_net [$object getNet]
     incr compared
-    if {[new_word $net] != [old_word $old_net]} { lappend changed $key }
+    set word [new_word $net]
+    if {$word != [old_word $old_net]} {
+        lappend changed $key
+    } elseif {![balanced $word]} {
+        lassign [write_pair $net $old_net] kind value
+        dict set unbalanced $key [list $kind $value]
+        if {$kind eq "pair"} { lappend pending $value }
+    }
+}
+run_pairs $pending
+set unbalanced_changed 0
+dict for {key result} $unbalanced {
+    lassign $result kind value
+    set verdict [count_verdict [expr {$kind eq "pair" ? [pair_verdict $value] : $value}]]
+    if {$verdict ne "proved"} {
+        puts "functional_eco: endpoint $key with an unbalanced signature $verdict"
+        lappend changed $key
+        incr unbalanced_changed
+    }
 }
 foreach key [dict keys $old_endpoints] {
     if {![dict exists $new_endpoints $key]} { error "$stage: endpoint $key of the database is not in the netlist" }
 }
-puts "functional_eco: $compared endpoints compared on $pattern_bits patterns, [llength $changed] changed"
+puts "functional_eco: $compared endpoints compared on $pattern_bits patterns, [llength $changed] changed,\
+    [dict size $unbalanced] with unbalanced signatures proved, $unbalanced_changed of them changed"
 foreach key $changed { puts "functional_eco: changed $key" }
+
+# Rectification before copying: a changed endpoint is mended at the smallest place that suffices,
+# so that the release's sized and placed logic stays on its paths. Copied cones of the netlist were
+# 6 to 8 gates deep behind the AXI ready inputs and missed setup by up to 58 ps (run feco-8). Two
+# forms are tried, each proposed by signatures and proved before the patch is placed:
+#   an endpoint whose new function is its old one ANDed or ORed with one net of the netlist gets
+#   one gate in front of its pin;
+#   a net of the database whose replacement by one net of the netlist gives every endpoint behind
+#   it its new function is replaced, with all its loads.
+set rectify_depth 12
+set old_word_set {}
+dict for {name word} $old_words { dict set old_word_set $word 1 }
+
+proc new_cone_nets {net depth} {
+    set result [list $net]
+    if {$depth == 0} { return $result }
+    set driver [dict get $::new_driver $net]
+    if {[lindex $driver 0] eq "port"} { return $result }
+    lassign $driver kind name pin
+    lassign [dict get $::new_cells $name] master pins
+    if {[is_leaf_master $master]} { return $result }
+    foreach input [lindex [dict get $::functions $master $pin] 1] {
+        lappend result {*}[new_cone_nets [dict get $pins $input] [expr {$depth - 1}]]
+    }
+    return [lsort -unique $result]
+}
+proc old_cone_nets {net depth} {
+    if {$net eq "NULL"} { return {} }
+    set result [list [$net getName]]
+    if {$depth == 0} { return $result }
+    lassign [net_driver $net] kind driver
+    if {$kind ne "cell"} { return $result }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_leaf_master $master]} { return $result }
+    foreach input [lindex [dict get $::functions $master [[$driver getMTerm] getName]] 1] {
+        lappend result {*}[old_cone_nets [[$inst findITerm $input] getNet] [expr {$depth - 1}]]
+    }
+    return [lsort -unique $result]
+}
+
+# Nets of the database behind a net up to the endpoints, and those endpoints
+proc old_fanout {net} {
+    set nets [dict create [$net getName] 1]
+    set endpoints {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { dict set endpoints "port:[$bterm getName]" 1 }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_leaf_master $master]} {
+                set key "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {[dict exists $::old_endpoints $key]} { dict set endpoints $key 1 }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set name [[$output getNet] getName]
+                if {[dict exists $nets $name]} continue
+                dict set nets $name 1
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    list $nets [dict keys $endpoints]
+}
+
+# Signature of a database net with one net's word replaced
+proc substituted_word {net} {
+    set key [$net getName]
+    if {[dict exists $::substitution $key]} { return [dict get $::substitution $key] }
+    if {![dict exists $::substituted_nets $key]} { return [old_word $net] }
+    lassign [net_driver $net] kind driver
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lassign [dict get $::functions $master [[$driver getMTerm] getName]] procedure inputs
+    set word [$procedure {*}[lmap input $inputs { substituted_word [[$inst findITerm $input] getNet] }]]
+    dict set ::substitution $key $word
+    return $word
+}
+
+set changed_set {}
+foreach key $changed { dict set changed_set $key 1 }
+
+# Endpoint gates
+set endpoint_gates {}
+foreach key $changed {
+    if {![dict exists $old_endpoints $key] || [string match port:* $key]} continue
+    set old_net [[dict get $old_endpoints $key] getNet]
+    if {$old_net eq "NULL"} continue
+    set old [old_word $old_net]
+    set new [new_word [dict get $new_endpoints $key]]
+    foreach net [new_cone_nets [dict get $new_endpoints $key] 4] {
+        set word [new_word $net]
+        set inverse [expr {$word ^ $pattern_mask}]
+        foreach {gate operand} [list and $word and_inverted $inverse or $word or_inverted $inverse] {
+            set value [expr {[string match and* $gate] ? ($old & $operand) : ($old | $operand)}]
+            if {$value == $new && $value != $old} {
+                set verdict [prove_all [list [dict get $new_endpoints $key] \
+                    [list gate_revised [$old_net getName] $gate $net]]]
+                puts "functional_eco: endpoint $key by $gate with $net $verdict"
+                if {$verdict eq "proved"} {
+                    dict set endpoint_gates $key [list $gate $net]
+                    break
+                }
+            }
+        }
+        if {[dict exists $endpoint_gates $key]} break
+    }
+}
+
+# Net replacements, for the endpoints that no gate mends
+set new_only {}
+foreach key $changed {
+    if {![dict exists $old_endpoints $key]} continue
+    foreach net [new_cone_nets [dict get $new_endpoints $key] $rectify_depth] {
+        if {![dict exists $old_word_set [new_word $net]] && [balanced [new_word $net]]} { dict set new_only $net 1 }
+    }
+}
+set candidates_old {}
+foreach key $changed {
+    if {![dict exists $old_endpoints $key]} continue
+    set old_net [[dict get $old_endpoints $key] getNet]
+    foreach name [old_cone_nets $old_net $rectify_depth] { dict set candidates_old $name 1 }
+}
+proc hamming {a b} { string length [string map {0 ""} [format %llb [expr {$a ^ $b}]]] }
+# Replacements never overlap: each one's nets and endpoints stay clear of the others', since its
+# proposal assumed the rest of the database unchanged
+set replacements {}
+set mended {}
+set replaced_region {}
+set replaced_endpoints {}
+set replaced_roots {}
+dict for {net_x one} $new_only {
+    set word_x [new_word $net_x]
+    set ranked {}
+    foreach name [dict keys $candidates_old] {
+        set distance [hamming $word_x [old_word [$block findNet $name]]]
+        if {$distance > 0 && $distance <= $pattern_bits / 4} { lappend ranked [list $name $distance] }
+    }
+    foreach candidate [lrange [lsort -integer -index 1 $ranked] 0 7] {
+        set net_m [$block findNet [lindex $candidate 0]]
+        if {[dict exists $replaced_region [$net_m getName]]} continue
+        lassign [old_fanout $net_m] substituted_nets fanout_endpoints
+        set substitution [dict create [$net_m getName] $word_x]
+        set covers {}
+        set fits 1
+        foreach root [dict keys $replaced_roots] { if {[dict exists $substituted_nets $root]} { set fits 0 } }
+        foreach key $fanout_endpoints { if {[dict exists $replaced_endpoints $key]} { set fits 0 } }
+        foreach key $fanout_endpoints {
+            if {[string match port:* $key] || ![dict exists $new_endpoints $key]} { set fits 0; break }
+            set object [dict get $old_endpoints $key]
+            if {[substituted_word [$object getNet]] != [new_word [dict get $new_endpoints $key]]} { set fits 0; break }
+            if {[dict exists $changed_set $key]} { lappend covers $key }
+        }
+        if {!$fits || ![llength $covers]} continue
+        set fresh [lmap key $covers { if {[dict exists $mended $key]} continue; set key }]
+        if {![llength $fresh]} continue
+        set pairs {}
+        foreach key $fanout_endpoints {
+            regexp {^(.*)/([^/]*)$} $key -> name pin
+            set endpoint_net [[[$block findInst $name] findITerm $pin] getNet]
+            lappend pairs [dict get $new_endpoints $key] [list substituted_revised [$endpoint_net getName] [$net_m getName] $net_x]
+        }
+        set verdict [prove_all $pairs]
+        puts "functional_eco: replacement of [$net_m getName] by $net_x for [llength $fanout_endpoints] endpoints $verdict"
+        if {$verdict ne "proved"} continue
+        lappend replacements [list $net_m $net_x $fanout_endpoints]
+        foreach key $fresh { dict set mended $key 1 }
+        foreach key $covers { dict unset endpoint_gates $key }
+        set replaced_region [dict merge $replaced_region $substituted_nets]
+        foreach key $fanout_endpoints { dict set replaced_endpoints $key 1 }
+        dict set replaced_roots [$net_m getName] 1
+        puts "functional_eco: replace [$net_m getName] of the database by $net_x, which mends [llength $fresh] endpoints"
+        break
+    }
+}
+dict for {key gate} $endpoint_gates {
+    puts "functional_eco: endpoint $key mended by [lindex $gate 0] with [lindex $gate 1]"
+}
+set copy_endpoints [lmap key $changed {
+    if {[dict exists $endpoint_gates $key] || [dict exists $mended $key]} continue
+    set key
+}]
+puts "functional_eco: [dict size $endpoint_gates] endpoints mended by a gate, [dict size $mended] by [llength $replacements]\
+    net replacements, [llength $copy_endpoints] by copied cones"
 
 # Changes are made inside an incremental routing session, with the fillers out of the way
 remove_fillers
@@ -413,7 +731,11 @@ proc attach {iterm net} {
 set serial 0
 proc new_net {} { odb::dbNet_create $::block [format eco_patch_net_%d [incr ::serial]] }
 
-# An input port is taken behind its port buffer, where it has one
+# An input port is taken behind its port buffer, where it has one. Otherwise the new loads get a
+# buffer of their own beside the pin, so that the port's own path keeps its load and slew: a new
+# wire on m_axi_wready's net slowed its hold cell by 50 ps and the W port register's clock gate
+# missed setup (run feco-7).
+set port_buffers {}
 proc port_net {bterm} {
     set net [$bterm getNet]
     set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
@@ -422,7 +744,17 @@ proc port_net {bterm} {
             if {[$iterm isOutputSignal]} { return [$iterm getNet] }
         }
     }
-    return $net
+    set port [$bterm getName]
+    if {![dict exists $::port_buffers $port]} {
+        set inst [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] [format eco_patch_%d [incr ::serial]]]
+        lappend ::added_cells $inst
+        attach [$inst findITerm A] $net
+        set output [new_net]
+        attach [$inst findITerm Y] $output
+        dict set ::port_buffers $port [list $inst $output]
+        puts "functional_eco: [$inst getName] buffers the new loads of port $port"
+    }
+    return [lindex [dict get $::port_buffers $port] 1]
 }
 
 # New registers take the release's flop: the scan twin of the synthesized flop
@@ -442,7 +774,6 @@ foreach name $added_registers {
 # Cone copies, down to the leaves or to a net of the database that is proved equal. A signature
 # only proposes candidates, and one with too few ones or zeros (a wide compare, say) proposes
 # none, since it matches every other such net.
-set balance_bits 16
 set proof_tries 4
 set signature_nets {}
 # Of equal nets the one with the fewest loads is taken, and never one behind a hold cell, whose
@@ -455,8 +786,7 @@ proc reuse_cost {name} {
     return $cost
 }
 dict for {name word} $old_words {
-    set ones [string length [string map {0 ""} [format %llb $word]]]
-    if {$ones < $balance_bits || $ones > $pattern_bits - $balance_bits} continue
+    if {![balanced $word]} continue
     dict lappend signature_nets $word [list $name [reuse_cost $name]]
 }
 set reused_nets 0
@@ -464,7 +794,11 @@ set reused_nets 0
 proc matching_net {net} {
     set word [new_word $net]
     if {![dict exists $::signature_nets $word]} { return "" }
-    foreach candidate [lrange [lsort -integer -index 1 [dict get $::signature_nets $word]] 0 $::proof_tries-1] {
+    set candidates [lmap candidate [dict get $::signature_nets $word] {
+        if {[dict exists $::reuse_excluded [lindex $candidate 0]]} continue
+        set candidate
+    }]
+    foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 $::proof_tries-1] {
         set old [$::block findNet [lindex $candidate 0]]
         set verdict [prove_equal $net $old]
         puts "functional_eco: reuse of [$old getName] for $net $verdict"
@@ -515,11 +849,50 @@ proc database_net {net} {
 }
 
 set old_nets {}
-foreach key $changed {
+# Rectifications first. No copy reuses a net behind a replaced one, whose function changes and
+# which could close a loop.
+set reuse_excluded $replaced_region
+set proof_extra {}
+foreach replacement $replacements {
+    lassign $replacement net_m net_x fanout_endpoints
+    set driver_net [database_net $net_x]
+    foreach iterm [$net_m getITerms] {
+        if {[$iterm isInputSignal]} { attach $iterm $driver_net }
+    }
+    foreach bterm [$net_m getBTerms] {
+        error "$stage: net [$net_m getName] drives a port and is not replaced"
+    }
+    lappend old_nets [$net_m getName]
+    foreach key $fanout_endpoints { if {![dict exists $changed_set $key]} { lappend proof_extra $key } }
+}
+set gate_masters {and AND2x2_ASAP7_75t_R and_inverted AND2x2_ASAP7_75t_R or OR2x2_ASAP7_75t_R or_inverted OR2x2_ASAP7_75t_R}
+dict for {key gate} $endpoint_gates {
+    lassign $gate kind net
+    regexp {^(.*)/([^/]*)$} $key -> name pin
+    set iterm [[$block findInst $name] findITerm $pin]
+    set operand [database_net $net]
+    if {[string match *_inverted $kind]} {
+        set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] [format eco_patch_%d [incr serial]]]
+        lappend added_cells $inverter
+        attach [$inverter findITerm A] $operand
+        set operand [new_net]
+        attach [$inverter findITerm Y] $operand
+    }
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $gate_masters $kind]] [format eco_patch_%d [incr serial]]]
+    lappend added_cells $inst
+    set old_net [$iterm getNet]
+    set output [new_net]
+    attach $iterm $output
+    attach [$inst findITerm A] $old_net
+    attach [$inst findITerm B] $operand
+    attach [$inst findITerm Y] $output
+}
+
+foreach key $copy_endpoints {
     if {[string match port:* $key]} { error "$stage: output port [string range $key 5 end] changed, which this script does not rewire" }
     regexp {^(.*)/([^/]*)$} $key -> name pin
     set iterm [[$block findInst $name] findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} { lappend old_nets [$iterm getNet] }
+    if {[$iterm getNet] ne "NULL"} { lappend old_nets [[$iterm getNet] getName] }
     attach $iterm [database_net [dict get $new_endpoints $key]]
 }
 
@@ -554,12 +927,20 @@ proc sweep {net} {
     foreach iterm_net [lsort -unique $inputs] { touch $iterm_net }
     dict unset ::touched [$net getName]
     odb::dbNet_destroy $net
-    foreach input [lsort -unique $inputs] { sweep $input }
+    foreach name [lsort -unique [lmap input $inputs { $input getName }]] {
+        set input [$::block findNet $name]
+        if {$input ne "NULL"} { sweep $input }
+    }
 }
-foreach net $old_nets { sweep $net }
+# A net can go with the cone of another before its own turn
+foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { sweep $net }
+}
 
-# Each changed endpoint is proved equal to the netlist's before anything is placed
-foreach key $changed {
+# Each changed endpoint, and every other endpoint behind a replaced net, is proved equal to the
+# netlist's before anything is placed
+foreach key [concat $changed $proof_extra] {
     regexp {^(.*)/([^/]*)$} $key -> name pin
     set verdict [prove_equal [dict get $new_endpoints $key] [[[$block findInst $name] findITerm $pin] getNet]]
     puts "functional_eco: endpoint $key $verdict"
@@ -574,8 +955,16 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set estimate {}
+set pinned {}
+dict for {port buffer} $port_buffers {
+    set inst [lindex $buffer 0]
+    set box [[$block findBTerm $port] getBBox]
+    dict set estimate $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend pinned $inst
+}
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $added_cells {
+        if {$inst in $pinned} continue
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {
