@@ -3,8 +3,8 @@
 # The patches in eco/ are applied in name order to a copy of the released sources. The copy is
 # synthesized as the release is, and flow/functional_eco.tcl puts the changed logic into the
 # release's last routed database. Repair, extraction and GDS then run as in the release.
-# A patch is written again from its branch with
-#   git diff main BRANCH -- rtl tb tests/cases design.json > eco/NAME.patch
+# A patch is written again from a work copy of the sources with the patches before it applied
+#   git diff BASE -- rtl tb tests/cases design.json > eco/NAME.patch
 
 FECO := build/feco
 FECO_SOURCE := $(FECO)/src
