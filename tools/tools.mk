@@ -6,10 +6,10 @@ PNR := laypnr -threads $(THREADS) -no_splash -no_init -exit
 PICTURE := openroad -threads $(THREADS) -no_splash -no_init -exit
 MEASURE := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
-# Synthesis: netlist, reports and the cell count
+# Synthesis: netlist, reports and the cell count. The sources are RTL_FILES, or the second argument.
 define run_synthesis
 	mkdir -p $(1)
-	$(MEASURE) -o $(1)/resources.txt $(SYNTH) tools/synth.tcl $(1) $(SDC_FUNC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+	$(MEASURE) -o $(1)/resources.txt $(SYNTH) tools/synth.tcl $(1) $(SDC_FUNC) $(or $(2),$(RTL_FILES)) > $(1)/synth.log 2>&1 \
 	  || (tail -30 $(1)/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack|total negative slack|cpu|peak memory) ' $(1)/synth.log > $(1)/summary.txt
 	cat $(1)/summary.txt $(1)/resources.txt
