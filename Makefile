@@ -4,6 +4,11 @@ BUILD ?= build/d2d_bridge
 SDC_FUNC ?= constraints/d2d_bridge.func.sdc
 SDC_SHIFT ?= constraints/d2d_bridge.shift.sdc
 RTL_FILES ?= rtl/d2d_pkg.sv $(filter-out rtl/d2d_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# A configuration laid out on an earlier RTL and mended by a functional ECO on its routed database
+# (the 1.6 GHz grade) names the earlier RTL in BASE_RTL_FILES and sets FUNCTIONAL_ECO = 1. RTL_FILES
+# is then the mended RTL, which its checks read.
+BASE_RTL_FILES ?=
+FUNCTIONAL_ECO ?=
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= /opt/eda/bin/python3
 # The layout and synthesis scripts find the ASAP7 platform here
@@ -26,6 +31,12 @@ ROUTE_DIR := $(BUILD)/route
 ECO_DIR := $(BUILD)/eco
 SHIFT_DIR := $(BUILD)/eco_shift
 FINAL_DIR := $(BUILD)/final
+ECO_SYNTH_DIR := $(BUILD)/eco_synth
+ECO_PATCH_DIR := $(BUILD)/eco_patch
+ECO_PATCH_SHIFT_DIR := $(BUILD)/eco_patch_shift
+# The last routed database before the final views, and its scan chains
+LAST_DIR := $(if $(FUNCTIONAL_ECO),$(ECO_PATCH_SHIFT_DIR),$(SHIFT_DIR))
+LAST_CHAINS := $(if $(FUNCTIONAL_ECO),$(ECO_PATCH_DIR),$(STITCH_DIR))/scan_chains.tsv
 
 # SDC_EXTRA: a file that a configuration's own SDC sources beside the common ones
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_EXTRA) $(wildcard constraints/*.tcl)
@@ -51,7 +62,7 @@ $(STAMPS)/%.sha256: % FORCE
 FORCE:
 
 # The project's own checks read the routed block: its database, extracted wires and netlist
-IN_DB := $(SHIFT_DIR)/d2d_bridge.odb
+IN_DB := $(LAST_DIR)/d2d_bridge.odb
 SPEF_SS := $(FINAL_DIR)/d2d_bridge.spef
 SPEF_FF := $(FINAL_DIR)/d2d_bridge.spef
 NETLIST := $(FINAL_DIR)/d2d_bridge.v
@@ -90,8 +101,8 @@ picture_glance: $(BUILD)/d2d_bridge_glance.png
 timing: $(PLACE_DIR)/timing.rpt
 routed_timing: $(FINAL_DIR)/timing.rpt
 
-$(SYNTH_DIR)/d2d_bridge.v: $(call content,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
-	$(call run_synthesis,$(SYNTH_DIR))
+$(SYNTH_DIR)/d2d_bridge.v: $(call content,$(or $(BASE_RTL_FILES),$(RTL_FILES)) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
+	$(call run_synthesis,$(SYNTH_DIR),$(BASE_RTL_FILES))
 
 $(FLOORPLAN_DIR)/d2d_bridge.def: $(call content,$(SYNTH_DIR)/d2d_bridge.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/floorplan.tcl,$(FLOORPLAN_DIR),$(LAYOUT_ENV))
@@ -141,8 +152,27 @@ $(ECO_DIR)/d2d_bridge.def: $(call content,$(ROUTE_DIR)/d2d_bridge.def flow/eco.t
 $(SHIFT_DIR)/d2d_bridge.def: $(call content,$(ECO_DIR)/d2d_bridge.def flow/eco_shift.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
 	$(call run_layout,flow/eco_shift.tcl,$(SHIFT_DIR),$(LAYOUT_ENV) IN_DB=$(ECO_DIR)/d2d_bridge.odb)
 
-$(FINAL_DIR)/d2d_bridge.spef: $(call content,$(SHIFT_DIR)/d2d_bridge.def flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
-	$(call run_layout,flow/final.tcl,$(FINAL_DIR),$(LAYOUT_ENV) IN_DB=$(SHIFT_DIR)/d2d_bridge.odb)
+# Functional ECO on the base's routed database, where the configuration has one: the mended RTL is
+# synthesized as the base is, and flow/functional_eco.tcl puts the changed logic into the base's last
+# routed database, as eco/eco.mk does for release 1.2
+$(ECO_SYNTH_DIR)/d2d_bridge.v: $(call content,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
+	$(call run_synthesis,$(ECO_SYNTH_DIR),$(RTL_FILES))
+
+$(ECO_PATCH_DIR)/d2d_bridge.def: $(call content,$(ECO_SYNTH_DIR)/d2d_bridge.v $(SHIFT_DIR)/d2d_bridge.def \
+    flow/functional_eco.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/functional_eco.tcl,$(ECO_PATCH_DIR),$(LAYOUT_ENV) NETLIST=$(ECO_SYNTH_DIR)/d2d_bridge.v \
+	  IN_DB=$(SHIFT_DIR)/d2d_bridge.odb CHAINS=$(STITCH_DIR)/scan_chains.tsv)
+	grep -E '^functional_eco: ([0-9]+ (cells|endpoints)|setup|hold|before)' $(ECO_PATCH_DIR)/stage.log
+
+$(ECO_PATCH_SHIFT_DIR)/d2d_bridge.def: $(call content,$(ECO_PATCH_DIR)/d2d_bridge.def flow/eco_shift.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/eco_shift.tcl,$(ECO_PATCH_SHIFT_DIR),$(LAYOUT_ENV) NETLIST=$(ECO_SYNTH_DIR)/d2d_bridge.v \
+	  IN_DB=$(ECO_PATCH_DIR)/d2d_bridge.odb)
+
+$(ECO_PATCH_DIR)/scan_chains.tsv: $(ECO_PATCH_DIR)/d2d_bridge.def ;
+$(ECO_PATCH_SHIFT_DIR)/d2d_bridge.odb: $(ECO_PATCH_SHIFT_DIR)/d2d_bridge.def ;
+
+$(FINAL_DIR)/d2d_bridge.spef: $(call content,$(LAST_DIR)/d2d_bridge.def flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call run_layout,flow/final.tcl,$(FINAL_DIR),$(LAYOUT_ENV) IN_DB=$(LAST_DIR)/d2d_bridge.odb)
 
 # Files that a stage writes beside its target
 $(FINAL_DIR)/d2d_bridge.v: $(FINAL_DIR)/d2d_bridge.spef ;
@@ -165,12 +195,12 @@ $(FINAL_DIR)/correlation/extracted.spef: $(call content,$(FINAL_DIR)/d2d_bridge.
 	$(call run_extraction,$(FINAL_DIR)/d2d_bridge.def,$@)
 
 $(FINAL_DIR)/correlation/router.tsv: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/timing_groups.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
-	$(call run_layout,flow/timing_groups.tcl,$(FINAL_DIR)/correlation/router,$(LAYOUT_ENV) IN_DB=$(SHIFT_DIR)/d2d_bridge.odb \
+	$(call run_layout,flow/timing_groups.tcl,$(FINAL_DIR)/correlation/router,$(LAYOUT_ENV) IN_DB=$(LAST_DIR)/d2d_bridge.odb \
 	  SPEF=$(FINAL_DIR)/d2d_bridge.spef GROUPS_OUT=$@)
 
 $(FINAL_DIR)/correlation/openroad.tsv: $(call content,$(FINAL_DIR)/correlation/extracted.spef flow/timing_groups.tcl \
     $(FLOW_SCRIPTS) $(SDC_FILES))
-	$(call run_layout,flow/timing_groups.tcl,$(FINAL_DIR)/correlation/openroad,$(LAYOUT_ENV) IN_DB=$(SHIFT_DIR)/d2d_bridge.odb \
+	$(call run_layout,flow/timing_groups.tcl,$(FINAL_DIR)/correlation/openroad,$(LAYOUT_ENV) IN_DB=$(LAST_DIR)/d2d_bridge.odb \
 	  SPEF=$(FINAL_DIR)/correlation/extracted.spef GROUPS_OUT=$@)
 
 # Enable slack of the register-file clock gates, placed with ideal clocks, and routed
@@ -184,7 +214,7 @@ $(PLACE_DIR)/macro_gate_slack.rpt: $(call content,$(PLACE_DIR)/d2d_bridge.def fl
 	cp $(PLACE_DIR)/gates/macro_gate_slack.rpt $@
 
 $(FINAL_DIR)/macro_gate_slack.rpt: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/macro_gate_slack.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
-	$(call run_layout,flow/macro_gate_slack.tcl,$(FINAL_DIR)/gates,$(LAYOUT_ENV) IN_DB=$(SHIFT_DIR)/d2d_bridge.odb SPEF=$(FINAL_DIR)/d2d_bridge.spef)
+	$(call run_layout,flow/macro_gate_slack.tcl,$(FINAL_DIR)/gates,$(LAYOUT_ENV) IN_DB=$(LAST_DIR)/d2d_bridge.odb SPEF=$(FINAL_DIR)/d2d_bridge.spef)
 	grep '^gates:' $(FINAL_DIR)/gates/stage.log
 	cp $(FINAL_DIR)/gates/macro_gate_slack.rpt $@
 
@@ -197,8 +227,8 @@ $(PLACE_DIR)/schedule_slack.rpt: $(call content,$(PLACE_DIR)/d2d_bridge.def flow
 	cp $(PLACE_DIR)/schedule/schedule_slack.rpt $@
 
 $(FINAL_DIR)/timing.rpt: $(call content,$(FINAL_DIR)/d2d_bridge.spef flow/timing.tcl flow/check_routed.tcl $(FLOW_SCRIPTS) $(SDC_FILES))
-	$(call run_layout,flow/timing.tcl,$(FINAL_DIR)/timing,$(LAYOUT_ENV) IN_DB=$(SHIFT_DIR)/d2d_bridge.odb SPEF=$(FINAL_DIR)/d2d_bridge.spef)
-	$(call run_layout,flow/check_routed.tcl,$(FINAL_DIR)/checks,$(LAYOUT_ENV) IN_DB=$(SHIFT_DIR)/d2d_bridge.odb DRC_REPORT=$(SHIFT_DIR)/drc.rpt SPEF=$(FINAL_DIR)/d2d_bridge.spef)
+	$(call run_layout,flow/timing.tcl,$(FINAL_DIR)/timing,$(LAYOUT_ENV) IN_DB=$(LAST_DIR)/d2d_bridge.odb SPEF=$(FINAL_DIR)/d2d_bridge.spef)
+	$(call run_layout,flow/check_routed.tcl,$(FINAL_DIR)/checks,$(LAYOUT_ENV) IN_DB=$(LAST_DIR)/d2d_bridge.odb DRC_REPORT=$(LAST_DIR)/drc.rpt SPEF=$(FINAL_DIR)/d2d_bridge.spef)
 	cp $(FINAL_DIR)/timing/timing.rpt $@
 
 $(BUILD)/d2d_bridge_placed.png: $(call content,$(PLACE_DIR)/d2d_bridge.def flow/picture.tcl)
