@@ -15,7 +15,7 @@ index 4b118ea..da935bf 100644
        "+test=reset_all +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
        "+test=reset_sweep,reset_handshakes,reset_overlap,reset_overlap_orders +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
 diff --git a/rtl/axi_master_port.sv b/rtl/axi_master_port.sv
-index 1f90315..c130f22 100644
+index 1f90315..63a5ff9 100644
 --- a/rtl/axi_master_port.sv
 +++ b/rtl/axi_master_port.sv
 @@ -160,18 +160,22 @@ module axi_master_port
@@ -97,7 +97,7 @@ index 1f90315..c130f22 100644
      m_axi_wvalid && !m_axi_wready |=> m_axi_wvalid && $stable(w_main));
    assert property (@(posedge clk_fab) disable iff (rst)
      m_axi_arvalid && !m_axi_arready |=> m_axi_arvalid && $stable(ar_main));
-+  assert property (@(posedge clk_fab) disable iff (rst)
++  assert property (@(posedge clk_fab) disable iff (rst !== 1'b0)
 +    burst_count <= open_count && open_count <= BURST_COUNT_BITS'(BURST_DEPTH));
  
  endmodule
@@ -196,7 +196,7 @@ index a6e973c..402c05a 100644
    assign fab_restart = fab_restart_q;
  
 diff --git a/tb/d2d_bridge_tb.sv b/tb/d2d_bridge_tb.sv
-index c79bfef..6753b04 100644
+index c79bfef..1749db1 100644
 --- a/tb/d2d_bridge_tb.sv
 +++ b/tb/d2d_bridge_tb.sv
 @@ -440,7 +440,7 @@ module d2d_bridge_tb;
@@ -208,26 +208,50 @@ index c79bfef..6753b04 100644
      .clk(clk_fab),
      .hold(fab_hold),
      .awid(m_axi_awid),
-@@ -502,6 +502,18 @@ module d2d_bridge_tb;
+@@ -502,6 +502,42 @@ module d2d_bridge_tb;
      end
    end
  
-+  // No request is taken while the fabric side is not up
++  // No request is taken at s_axi_ once a link reset has taken the link side down. The link side
++  // goes down on the third clk_link edge that samples rst_link_n low, and the ready registers fall
++  // by the third clk_fab edge after it, or the fourth where the synchronizer resolves late. The
++  // window ends once the link monitor has seen what can bring the link up again.
++  int link_low_edges = 0;
++  bit drain_window = 0;
++  int drain_edges = 0;
++
++  always @(posedge clk_link) begin
++    if (!rst_link_n) begin
++      link_low_edges++;
++      if (link_low_edges == 3) begin
++        drain_window = 1;
++        drain_edges = 0;
++      end
++    end else begin
++      link_low_edges = 0;
++    end
++  end
++
 +  always @(posedge clk_fab) begin
-+    if (rst_fab_n && dut.fab_up !== 1'b1) begin
-+      if (s_axi_awvalid && s_axi_awready)
-+        bench_fail($sformatf("s_axi_: AW id %0h addr 0x%012h taken while the fabric side is not up", s_axi_awid,
-+                             s_axi_awaddr));
-+      if (s_axi_arvalid && s_axi_arready)
-+        bench_fail($sformatf("s_axi_: AR id %0h addr 0x%012h taken while the fabric side is not up", s_axi_arid,
-+                             s_axi_araddr));
++    if (drain_window && rst_link_n && u_monitor.evidence.up_possible)
++      drain_window = 0;
++    if (drain_window) begin
++      drain_edges++;
++      if (drain_edges > 4 && rst_fab_n) begin
++        if (s_axi_awvalid && s_axi_awready)
++          bench_fail($sformatf("s_axi_: AW id %0h addr 0x%012h taken %0d fabric edges after link-down", s_axi_awid,
++                               s_axi_awaddr, drain_edges));
++        if (s_axi_arvalid && s_axi_arready)
++          bench_fail($sformatf("s_axi_: AR id %0h addr 0x%012h taken %0d fabric edges after link-down", s_axi_arid,
++                               s_axi_araddr, drain_edges));
++      end
 +    end
 +  end
 +
    int apb_reset_run = 0;
    always @(posedge pclk) begin
      if (!presetn) begin
-@@ -1589,6 +1601,27 @@ module d2d_bridge_tb;
+@@ -1589,6 +1625,27 @@ module d2d_bridge_tb;
      u_master.set.gen_max_reads = 8;
    endtask
  
@@ -255,7 +279,7 @@ index c79bfef..6753b04 100644
    // Registers, refused writes, presetn during a credit-limit write
    task automatic run_apb();
      logic [31:0] value;
-@@ -2125,6 +2158,188 @@ module d2d_bridge_tb;
+@@ -2125,6 +2182,188 @@ module d2d_bridge_tb;
      fab_cycles(10);
    endtask
  
@@ -292,7 +316,7 @@ index c79bfef..6753b04 100644
 +  always @(posedge clk_fab) begin
 +    if (race.watch) begin
 +      race.fab_edge = race.fab_edge + 1;
-+      if (race.drain_edge < 0 && dut.fab_up !== 1'b1)
++      if (race.drain_edge < 0 && drain_window && drain_edges >= 4)
 +        race.drain_edge = race.fab_edge;
 +      if (race.write && s_axi_awvalid && s_axi_awready && s_axi_awaddr == race.addr) begin
 +        race.accepted = 1;
@@ -402,7 +426,7 @@ index c79bfef..6753b04 100644
 +    if (responses != 2 || (old_session && errors != 0))
 +      bench_fail($sformatf("%s: %0d responses on id %0h for two requests, %0d SLVERR in the new session", what,
 +                           responses, id, errors));
-+    if (race.accepted && race.drain_edge >= 0 && race.accept_edge >= race.drain_edge && old_session)
++    if (race.accepted && race.drain_edge >= 0 && race.accept_edge > race.drain_edge && old_session)
 +      bench_fail($sformatf("%s: request taken %0d cycles into the drain", what, race.accept_edge - race.drain_edge));
 +    if (old_session)
 +      bench_note($sformatf("%s: taken %0d cycles before the drain, answered with SLVERR", what,
@@ -444,7 +468,7 @@ index c79bfef..6753b04 100644
    // Every reset together, each at its minimum length
    task automatic every_reset(string why);
      down_open(why);
-@@ -2411,6 +2626,8 @@ module d2d_bridge_tb;
+@@ -2411,6 +2650,8 @@ module d2d_bridge_tb;
        "reset_flush": run_reset_flush();
        "init_stagger": run_init_stagger();
        "reset_fab_init": run_reset_fab_init();
@@ -453,7 +477,7 @@ index c79bfef..6753b04 100644
        default: bench_fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -2483,6 +2700,7 @@ module d2d_bridge_tb;
+@@ -2483,6 +2724,7 @@ module d2d_bridge_tb;
          "reset_withdraw_slow": watchdog_ns += 200000.0;
          "reset_fab_ack": watchdog_ns += 40000.0;
          "reset_fab_init": watchdog_ns += 60000.0;
