@@ -74,3 +74,18 @@ $(FECO_PAIRED_DIR)/verdict.txt: $(call content,$(FECO_SYNTH_DIR)/d2d_bridge.v $(
 	  grep -h 'Verdict' eqcheck.out || tail -20 eqcheck.out; cat resources.txt; \
 	  if [ $$status -eq 0 ]; then grep -h 'Verdict' eqcheck.out > verdict.txt.new; fi; exit $$status; }
 	mv $(FECO_PAIRED_DIR)/verdict.txt.new $@
+
+# A configuration mended by a functional ECO on its own layout (the 1.6 GHz grade): its final
+# netlist against the ECO's synthesized netlist, register by register, as for release 1.2
+PAIRED_DIR := $(BUILD)/equivalence/paired
+.PHONY: paired_equivalence
+paired_equivalence: $(ECO_SYNTH_DIR)/d2d_bridge.v $(FINAL_DIR)/d2d_bridge.v tools/equivalence_paired.yaml tools/remove_ports.py
+	rm -rf $(PAIRED_DIR)
+	mkdir -p $(PAIRED_DIR)/in
+	$(PYTHON) tools/remove_ports.py --top d2d_bridge --port scan_out $(ECO_SYNTH_DIR)/d2d_bridge.v $(PAIRED_DIR)/in/golden.v
+	$(PYTHON) tools/remove_ports.py --top d2d_bridge --port scan_out $(FINAL_DIR)/d2d_bridge.v $(PAIRED_DIR)/in/d2d_bridge.v
+	sed -e 's|@LIB_DIR@|$(EQUIVALENCE_LIB_DIR)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence_paired.yaml \
+	  > $(PAIRED_DIR)/job.yaml
+	cd "$$(readlink -f $(PAIRED_DIR))" && { \
+	  $(MEASURE) -o resources.txt $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out || tail -20 eqcheck.out; cat resources.txt; exit $$status; }
