@@ -473,8 +473,9 @@ proc substituted_revised {old_name net_m net_x} {
 }
 
 # Changed endpoints: a signature that differs, or an endpoint of a new register. Equal signatures
-# with too few ones or zeros (a wide compare, say) can hide a change that random patterns never
-# reach, so those endpoints are proved, and one that is not proved equal counts as changed.
+# can hide a change that random patterns never reach (the master port's idle term in the grade's
+# ECO, run grade-7, whose new term needs a dozen leaves at once), so every other endpoint is
+# proved, and one that is not proved equal counts as changed.
 set balance_bits 16
 proc balanced {word} {
     set ones [string length [string map {0 ""} [format %llb $word]]]
@@ -497,7 +498,7 @@ dict for {key net} $new_endpoints {
     set word [new_word $net]
     if {$word != [old_word $old_net]} {
         lappend changed $key
-    } elseif {![balanced $word]} {
+    } else {
         lassign [write_pair $net $old_net] kind value
         dict set unbalanced $key [list $kind $value]
         if {$kind eq "pair"} { lappend pending $value }
@@ -509,7 +510,7 @@ dict for {key result} $unbalanced {
     lassign $result kind value
     set verdict [count_verdict [expr {$kind eq "pair" ? [pair_verdict $value] : $value}]]
     if {$verdict ne "proved"} {
-        puts "functional_eco: endpoint $key with an unbalanced signature $verdict"
+        puts "functional_eco: endpoint $key with an equal signature $verdict"
         lappend changed $key
         incr unbalanced_changed
     }
@@ -518,7 +519,7 @@ foreach key [dict keys $old_endpoints] {
     if {![dict exists $new_endpoints $key]} { error "$stage: endpoint $key of the database is not in the netlist" }
 }
 puts "functional_eco: $compared endpoints compared on $pattern_bits patterns, [llength $changed] changed,\
-    [dict size $unbalanced] with unbalanced signatures proved, $unbalanced_changed of them changed"
+    [dict size $unbalanced] with equal signatures proved, $unbalanced_changed of them changed"
 foreach key $changed { puts "functional_eco: changed $key" }
 
 # Rectification before copying: a changed endpoint is mended at the smallest place that suffices,

@@ -6,7 +6,7 @@
 # Its ECO stage repairs on OpenROAD's extraction of the routed block, the sign-off's, since the
 # router's own reads 9% more capacitance (run corr-1). The later patches of eco/ then go in as a
 # functional ECO on that routed database, as for release 1.2, so that the released timing stays: a
-# new layout of the mended RTL missed setup by 14.2 ps on the RX CRC (run grade-9).
+# new layout of the mended RTL missed setup by 14.2 ps on the RX CRC (run grade-6).
 
 GRADE := 1600
 GRADE_BUILD := build/d2d_bridge_$(GRADE)
@@ -51,7 +51,7 @@ $(GRADE_BASE_SOURCE)/sources.sha256: $(call content,$(FECO_RELEASED) $(GRADE_BAS
 
 # Synthesis to GDS, the pictures and the hand-off views of the grade
 grade: grade_design
-	$(MAKE) --no-print-directory $(GRADE_VARS) gds picture picture_glance handoff
+	$(MAKE) --no-print-directory $(GRADE_VARS) gds picture picture_glance handoff paired_equivalence
 
 # One stage or target of the grade, while working: make grade_stage STAGE=place
 grade_stage: grade_design
@@ -70,6 +70,7 @@ grade_project_checks: grade_project_checks_build grade_project_checks_signoff
 grade_project_checks_build: grade_design
 	@status=0; \
 	  $(MAKE) --no-print-directory $(GRADE_VARS) project-checks-build || status=1; \
+	  $(MAKE) --no-print-directory $(GRADE_VARS) paired_equivalence || { echo "project check failed: paired_equivalence"; status=1; }; \
 	  $(MAKE) --no-print-directory grade_compare_views || { echo "project check failed: grade_compare_views"; status=1; }; \
 	  exit $$status
 
