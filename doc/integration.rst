@@ -622,6 +622,61 @@ views must not be used with the ECO'd block. The cause of these moves was not
 traced to single nets.
 
 
+Release 1.5, the drain and open-burst mends
+-------------------------------------------
+
+Release 1.5 mends two faults at the ports (interface, sections "AXI4 slave
+port", "AXI4 master port" and "Drain of each port"). ``s_axi_`` no longer takes
+an AW or AR in the first cycle of a drain, and ``m_axi_`` presents a new AW
+only while fewer than four presented bursts still have W beats to send.
+Release 1.1 keeps both faults. Each later configuration carries the mends,
+and the chip takes its release 1.5 views and chain list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - configuration
+     - how the mends go in
+     - for the chip
+   * - ``d2d_bridge_feco`` (1.5 GHz, release 1.2's place)
+     - a second ECO on release 1.1's routed database, with the flush wait
+       (117 cells added, 44 removed, none moved)
+     - views in ``build/feco/handoff``; chain list
+       ``build/feco/patch/scan_chains.tsv`` (24,528 flops, three more
+       ``clk_fab`` flops than release 1.2)
+   * - ``d2d_bridge_1600`` (the 1.6 GHz grade)
+     - an ECO on the grade's released layout (110 cells added, 45 removed)
+     - views in ``build/d2d_bridge_1600/handoff``; chain list
+       ``build/d2d_bridge_1600/eco_patch/scan_chains.tsv``
+   * - ``d2d_bridge_lp`` (power-recovered)
+     - a new layout
+     - views in ``build/d2d_bridge_lp/handoff``; chain list
+       ``build/d2d_bridge_lp/stitch/scan_chains.tsv``
+
+Ports, pin shapes, pin order and the outline stay those of release 1.1 in
+every configuration (the sign-off's frozen checks). The timing models keep
+their 2,681 pins and 5,325 arcs. In release 1.2's place the ECO moved the
+AXI control paths: at SS the setup requirement of ``s_axi_awvalid`` grows by
+37.4 ps and the hold requirement of ``m_axi_awready`` by 45.2 ps, the clock
+to output of ``m_axi_awvalid`` by 14.6 ps, and ``m_axi_wready`` and
+``m_axi_awready`` gain a buffer of their own (``m_axi_wready`` 1.4 fF more
+at SS), against release 1.1's views (``make feco_compare_views``, run
+signoff-15; release 1.2's were not compared). The block's sign-off holds
+every port to its budget with these paths, so the NoC budgets hold, but no
+earlier release's views may be used with release 1.5.
+
+In the grade the ECO leaves release 1.3's placement, clock tree and chains
+in place but for its 110 cells and three flops, so its clock insertion and
+skew read as release 1.3's (254 to 326 ps at SS, 38.2 / 27.9 ps beyond the
+offsets). The power-recovered block is a new layout: its clock insertion at
+SS is 251 to 338 ps, its skew beyond the offsets 37.1 / 28.0 ps, it draws
+206.2 mW in the sign-off's workload (release 1.4: 204.4 mW) and its static
+drop is 2.03% on VDD and 2.15% on VSS. Both keep their pins and arcs, and
+their tables differ from release 1.5's place as in releases 1.3 and 1.4
+(``make grade_compare_views`` and ``make lp_compare_views``, run
+signoff-15), so each takes its own views.
+
 Release 1.3, the 1.6 GHz grade
 ------------------------------
 

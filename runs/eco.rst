@@ -56,32 +56,41 @@ What the ECO stage does
 The stage reads the release's routed database and the resynthesized netlist. It gives every
 port, register output, clock gate output and macro output the same 512-bit random word in both
 netlists and evaluates every net from the cells' Liberty functions, so that each net carries a
-signature of its function. Only ``scan_en`` is held at 0, as in the equivalence checks. It then
+signature of its function. Half the patterns are uniform, a quarter hold every leaf mostly at 1
+and a quarter mostly at 0, and only ``scan_en`` is held at 0, as in the equivalence checks. It then
 compares the signature at every endpoint (register D, clock gate enables, macro inputs and
 output ports) and takes an endpoint whose signatures differ, or that belongs to a new register,
-as changed. For each changed endpoint it copies the fan-in cone of the new netlist into the
-database.
+as changed. Every other endpoint is proved as well, since equal signatures can hide a change that
+needs many leaves at once, and counts as changed unless the proof holds.
 
-A copied cone stops at a leaf, or at a database net that is proved equal to the cone net. The
-signatures only propose candidates. A database net is proposed when its signature equals the
-cone net's and has at least 16 ones and 16 zeros, and the four proposals with the fewest loads
-(never one behind a hold cell) are tried in that order. For each one the stage writes both
-fan-in cones as Verilog over the same leaves (``build/feco/patch/proofs``) and Yosys proves
-them equal with a SAT miter. A refuted pair, a cone of more than 4,000 cells, an open input or a
-solver time-out (120 s) means the net is not reused, and the gate is copied instead. Once every
-changed endpoint is rewired, its new cone in the database is proved equal to the netlist's in
-the same way, and the stage stops on any endpoint that is not proved.
+A changed endpoint is first mended where the release's logic can stay: by one gate in front of its
+pin, where its new function is its old one ANDed or ORed with one net of the netlist, or by
+replacing one net of the database with one net of the netlist, where every endpoint behind that
+net then takes its new function. Both are proposed by signatures and proved before they are
+applied. The remaining changed endpoints get the fan-in cone of the new netlist copied into the
+database. A copied cone stops at a leaf, or at a database net that is proved equal to the cone
+net. A database net is proposed when its signature equals the cone net's and has at least 16 ones
+and 16 zeros, and the four proposals with the fewest loads (never one behind a hold cell, nor one
+behind a replaced net) are tried in that order. New loads of an input port whose only load is not
+a buffer get a buffer of their own beside the pin.
+
+Each proof writes both fan-in cones as Verilog over the same leaves (``build/feco/patch/proofs``),
+Yosys builds their miter and ABC proves it unsatisfiable, eight pairs at a time. A refuted pair, a
+cone of more than 4,000 cells, an open input or a solver time-out (120 s) means the net is not
+reused, and the gate is copied instead. Once every changed endpoint is rewired, its new cone in the
+database, and every other endpoint behind a replaced net, is proved equal to the netlist's in the
+same way, and the stage stops on any endpoint that is not proved.
 
 New flops take the release's choice for their kind, the SDFH scan twin of the synthesized DFFHQN.
 The release stitches every flop into a chain, synchronizer stages included (it only keeps a
-chain from ending on a first stage), so the three new flops go into the clk_link chain of their
-nearest flop, right after it, and the stage writes the new chain order to
-``build/feco/patch/scan_chains.tsv``. Each new flop's clock pin joins the leaf net of the nearest
-flop whose clock reaches ``clk_link`` through buffers alone, not through a clock gate or a skew
-schedule buffer, and its scan enable joins that flop's scan enable net. Gates left without loads
-are removed back to the registers. New cells start at the mean of their placed neighbours and are
-legalized with every old cell locked. The wires of the touched nets are destroyed, and global and
-detailed routing run incrementally.
+chain from ending on a first stage), so each new flop goes into the chain of its clock after its
+nearest flop, and the stage writes the new chain order to ``build/feco/patch/scan_chains.tsv``.
+Each new flop's clock pin joins the leaf net of the nearest flop whose clock reaches its root
+through buffers alone, not through a clock gate or a skew schedule buffer, and its scan enable
+joins that flop's scan enable net. Gates left without loads are removed back to the registers.
+New cells start at the mean of their placed neighbours and are legalized with every old cell
+locked. The wires of the touched nets are destroyed, and global and detailed routing run
+incrementally.
 
 A repair round follows only where timing misses the ECO margins. It runs with every old cell
 untouchable and locked, so only new cells are sized and buffered. Hold is repaired only where it
@@ -92,7 +101,9 @@ The paired equivalence check (``make feco_paired_equivalence``) then compares th
 with the patched synthesized netlist, register by register with registers paired by name, and
 ``make feco`` runs it after the final stage. ``make feco_equivalence`` compares the same netlist
 with the patched RTL. Both hold ``scan_en`` at 0 and leave ``test_mode`` free. tools/ names the
-tool and keeps its verdicts.
+tool and keeps its verdicts. The runs below are those of the flush ECO, made with the stage as it
+then was (uniform patterns, Yosys's SAT and copied cones only); the drain ECO's runs, which changed
+it, are in "The drain race and the open-burst limit".
 
 The fault of run feco-1
 -----------------------

@@ -3,9 +3,11 @@ The 1.6 GHz grade
 
 The grade ``d2d_bridge_1600`` is release 1.2's function (the released RTL with
 ``eco/flush_wait.patch``) synthesized and laid out again with ``clk_link`` at 625 ps, in the place
-of release 1.1 on the chip. ``make grade`` builds it in ``build/d2d_bridge_1600`` from the patched
-copy that ``make feco_source`` writes, and ``signoff/d2d_bridge_1600.toml`` judges it. Every run
-below used 8 threads for the layout.
+of release 1.1 on the chip. ``make grade`` builds it in ``build/d2d_bridge_1600``, and
+``signoff/d2d_bridge_1600.toml`` judges it. Every run below used 8 threads for the layout. Since
+release 1.5 the grade's layout is built from the flush patch's sources alone and the later patch
+goes in as a functional ECO on it ("The drain race and the open-burst limit"); the runs below are
+those of release 1.3.
 
 Clock periods written once, run rebuild-1 and rebuild-2
 -------------------------------------------------------

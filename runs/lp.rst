@@ -4,8 +4,10 @@ The power-recovered block
 The block ``d2d_bridge_lp`` is release 1.2's function with an integrated clock gate (ICGx4) on each
 of the 36 register-file clock pins, synthesized and laid out again at 1.5 GHz in release 1.1's
 place. ``make lp`` builds it in ``build/d2d_bridge_lp`` from a copy of the released sources with
-``eco/flush_wait.patch`` and ``lp/register_file_gates.patch`` applied, and
-``signoff/d2d_bridge_lp.toml`` judges it. Every layout run below used 8 threads.
+the patches of ``eco/`` and ``lp/register_file_gates.patch`` applied, and
+``signoff/d2d_bridge_lp.toml`` judges it. Every layout run below used 8 threads. The runs below are
+those of release 1.4, before ``eco/port_drain_bursts.patch``; release 1.5's layout of the block is in
+"The drain race and the open-burst limit".
 
 Where release 1.2's power goes, run power-lp-0
 ----------------------------------------------

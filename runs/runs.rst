@@ -1120,3 +1120,71 @@ deck runs in the whole sign-off.
      - n/a
      - n/a
      - `The power-recovered block <lp.rst>`_
+   * - bench-drain-1 to bench-drain-4
+     - 3fcc091 to bccdfba (patched copies)
+     - the patched bench in Verilator, twelve runs: on release 1.2's RTL runs 4, 6 and 8 fail (the
+       open-burst limit and ``drain_race``); on the mended RTL all twelve pass after the link
+       monitor's fabric-reset grace and the port-side drain check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `The drain race and the open-burst limit <drain.rst>`_
+   * - feco-6 to feco-14
+     - 3fcc091 to beedd88
+     - the drain ECO on release 1.1's database: feco-6 missed both idle terms (paired check failed),
+       feco-7 and feco-8 missed setup by 52.5 and 58.5 ps, feco-12 to feco-14 mend by gates and net
+       replacements first: 117 cells added, 44 removed
+     - +22.6 / +11.1 (sign-off, signoff-15)
+     - 0
+     - +3.1
+     - n/a
+     - 0
+     - 16,163
+     - `The drain race and the open-burst limit <drain.rst>`_
+   * - grade-5 to grade-8
+     - 3fcc091 to beedd88
+     - the grade: two new layouts of the mended RTL (+4.7 and -14.2 ps in the ECO session), then the
+       ECO on its released layout (grade-7 missed ``master_idle``, grade-8 proved every endpoint):
+       110 cells added, 45 removed, ECO session setup 9.0 ps, hold 6.5 ps
+     - +30.9 / +22.5
+     - 0
+     - +6.4
+     - n/a
+     - 0
+     - 16,219 (sign-off)
+     - `The drain race and the open-burst limit <drain.rst>`_
+   * - lp-7, lp-8
+     - 3fcc091, bccdfba
+     - the power-recovered block laid out again on the mended RTL
+     - +20.8 / +20.8
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 16,177 (sign-off)
+     - `The drain race and the open-burst limit <drain.rst>`_
+   * - signoff-15
+     - beedd88 (release 1.1 at 68ca5d3, the same inputs)
+     - the whole sign-off of each configuration with ``--record``, one at a time, on builds of the
+       committed files in three checkouts: SIGNOFF PASS 28 (1.1), 29 (release 1.2's place),
+       SIGNOFF PASS 29 (grade) and SIGNOFF PASS 29 (block); the project's checks of each pass
+     - +22.6 / +27.6 (1.1); +22.6 / +11.1 (1.2's place); +30.9 / +22.5 (grade); +20.8 / +20.8 (block)
+     - 0
+     - +7.9 (1.1); +3.1 (1.2's place); +6.4 (grade); +7.2 (block)
+     - n/a
+     - 0 (router), kit deck: pass
+     - 16,163 (1.2's place, sign-off)
+     - `The drain race and the open-burst limit <drain.rst>`_
+   * - ci-16
+     - beedd88
+     - clean-clone CI on release 1.5's code, beside the grade's sign-off: eight steps passed in 1,495 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `The drain race and the open-burst limit <drain.rst>`_
